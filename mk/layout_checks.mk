@@ -1,0 +1,37 @@
+# clock trees and TopMetal2 spacing on the layout, by OpenROAD and KLayout; needs BUILD and FUNC_SDC
+LAYOUT_CHECKS := build/laychk
+LAYOUT_CHECK_THREADS ?= 2
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-clocks check-clocks-cases check-tm2 check-tm2-cases
+
+# clock insertion and skew; the final layout comes with its SPEF
+CLOCK_DEF ?= $(BUILD)/cts/cts.def
+CLOCK_SPEF ?=
+CLOCK_SKEW_LIMIT ?= 0.35
+PORT_SKEW_LIMIT ?= 0.25
+
+check-clocks: $(CLOCK_DEF)
+	@mkdir -p $(LAYOUT_CHECKS)
+	FLOW_DEF=$< FLOW_SDC=$(FUNC_SDC) FLOW_SPEF=$(CLOCK_SPEF) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT) \
+		openroad -exit -no_splash -threads $(LAYOUT_CHECK_THREADS) scripts/clock_report.tcl > $(LAYOUT_CHECKS)/clock_report.log 2>&1; \
+		status=$$?; grep -vE '^\[(INFO|WARNING)' $(LAYOUT_CHECKS)/clock_report.log; exit $$status
+
+# no trees, limits tighter than the trees, a clock pad cut off and a missing layout, each of which must fail
+check-clocks-cases: $(BUILD)/place/place.def $(CLOCK_DEF)
+	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT) \
+		tests/cases/clock_report_cases.sh $(LAYOUT_CHECKS)/clock_cases $(LAYOUT_CHECK_THREADS) $^ $(FUNC_SDC)
+
+# TopMetal2 spacing beside wide lines; a DEF gives the power grid alone
+TM2_LAYOUT ?= $(BUILD)/final/pji_chip.gds
+TM2_TOP ?= pji_chip
+TM2_GRID_DEF ?= $(BUILD)/floorplan/floorplan.def
+
+check-tm2:
+	@mkdir -p $(LAYOUT_CHECKS)
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(TM2_LAYOUT) --top $(TM2_TOP) > $(LAYOUT_CHECKS)/tm2_spacing.log 2>&1; \
+		status=$$?; cat $(LAYOUT_CHECKS)/tm2_spacing.log; exit $$status
+
+# wide lines too close, drawn and in the grid, which must fail, and lines that keep the rule
+check-tm2-cases: $(TM2_GRID_DEF)
+	tests/cases/tm2_spacing_cases.sh $(LAYOUT_CHECKS)/tm2_cases $(KLAYOUT_PYTHON) $<
