@@ -13,7 +13,7 @@ PLACE_DENSITY ?= 0.6
 RTL_LIST ?= $(BUILD)/files.txt
 
 .PHONY: check-gating check-gating-cases check-xprop check-xprop-netlist check-xprop-cases test-latency checks
-.PHONY: all synth floorplan scan place shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
+.PHONY: all synth floorplan scan place cts route eco final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
 all: place
 
 # a stage reruns only when the content of its inputs changes
@@ -80,6 +80,54 @@ $(BUILD)/place/place.def: $(BUILD)/place/inputs.sha
 		$(call layout,flow/place.tcl,$(@D)/place.log)
 
 place: $(BUILD)/place/place.def
+
+# reset and scan trees, clock trees and repair at the slow and fast corners
+CTS_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/pads.tcl flow/trees.tcl flow/test_pins.tcl flow/cts.tcl
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/place.def FORCE
+	$(call hash,$< $(CTS_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(BUILD)/cts/cts.def: $(BUILD)/cts/inputs.sha
+	FLOW_IN=$(BUILD)/place FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" \
+		$(call layout,flow/cts.tcl,$(@D)/cts.log)
+
+cts: $(BUILD)/cts/cts.def
+
+# global and detailed routing, antenna repair
+ROUTE_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/test_pins.tcl flow/route.tcl
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.def FORCE
+	$(call hash,$< $(ROUTE_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
+	FLOW_IN=$(BUILD)/cts FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" \
+		$(call layout,flow/route.tcl,$(@D)/route.log)
+
+route: $(BUILD)/route/route.odb
+
+# last repairs on extracted wires of the routed database
+ECO_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/test_pins.tcl flow/eco.tcl
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb FORCE
+	$(call hash,$< $(ECO_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	FLOW_IN=$(BUILD)/route FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" \
+		$(call layout,flow/eco.tcl,$(@D)/eco.log)
+
+eco: $(BUILD)/eco/eco.odb
+
+# fillers, checks, extraction and the hand-over files
+FINAL_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/final.tcl
+
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb FORCE
+	$(call hash,$< $(FINAL_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(BUILD)/final/pji_chip.def: $(BUILD)/final/inputs.sha
+	FLOW_IN=$(BUILD)/eco FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
+		$(call layout,flow/final.tcl,$(@D)/final.log)
+
+final: $(BUILD)/final/pji_chip.def
 
 # the placed design under the shift constraints, which sign-off times too
 $(BUILD)/place/shift_setup.rpt: $(BUILD)/place/place.def $(SHIFT_SDC) flow/report_mode.tcl
@@ -175,7 +223,7 @@ equiv: $(BUILD)/place/place.def
 	$(call equivalence,$(BUILD)/synth/files.txt,$(BUILD)/synth/pji_chip.v,$(BUILD)/synth/hints,$(BUILD)/place/place.v,$(BUILD)/equiv)
 
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
 # layout picture and worst paths for the README and run records
 image: $(BUILD)/place/place.def
@@ -186,6 +234,9 @@ image: $(BUILD)/place/place.def
 		awk '/^Startpoint/ {block = ""} {block = block $$0 "\n"} /^Path Group:/ {group = $$3} \
 		/slack \(/ {if (!seen[group]++) printf "%s\n", block}' \
 		$(BUILD)/place/setup.rpt; } > runs/pji_chip_placed_paths.rpt
+
+# checks of the layout and its netlist
+include mk/netlist.mk mk/layout_checks.mk
 
 ci: bench place shift check-floorplan check-floorplan-cases checks early equiv
 

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/pji_chip.v"
-def = "build/flow/place/place.def"
+def = "build/flow/final/pji_chip.def"
 gds = "build/flow/final/pji_chip.gds"
 
 # the kit's views with its pads and bond pads

@@ -1,0 +1,158 @@
+source flow/setup.tcl
+read_db $::env(FLOW_IN)/place.odb
+source flow/timing.tcl
+source flow/pads.tcl
+source flow/trees.tcl
+set block [ord::get_db_block]
+
+source flow/test_pins.tcl
+set_signoff_aim
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# the way from the rst_n pad to the bypass muxes
+proc fanin_nets {net} {
+    set nets {}
+    set stack [list $net]
+    while {[llength $stack]} {
+        set current [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {$current in $nets} continue
+        lappend nets $current
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isPad] || [$master isBlock] || [$inst findITerm CLK] ne "NULL"} continue
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend stack [$input getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# reset, scan_en and test_mode trees
+set index 0
+set reset_nets {}
+set scan_enable [[[$block findInst [port_pad scan_en]] findITerm p2c] getNet]
+foreach net [tree_nets] {
+    build_tree $net tree$index
+    if {$net ne $scan_enable} {
+        lappend reset_nets $net
+        set upper "^tree${index}n?_l\[1-9\]_\\d+_net\$"
+        foreach tree_net [$block getNets] {
+            if {[regexp $upper [$tree_net getName]]} {
+                lappend reset_nets $tree_net
+            }
+        }
+    }
+    incr index
+}
+global_connect
+detailed_placement
+
+# resets on the thick layers
+# In shift mode rst_n has 8 ns from the north pad to registers up to 4.4 mm away, through the synchronizers
+# mid-die. Metal4 and Metal5 have a third of the resistance of Metal2, so the pad's way to the bypass muxes
+# and the upper levels of the reset trees are kept there.
+foreach inst [$block getInsts] {
+    if {[string match u_core.u_reset_ctrl.u_rst_*.u_bypass [$inst getName]]} {
+        set reset_nets [concat $reset_nets [fanin_nets [[$inst findITerm A1] getNet]]]
+    }
+}
+set reset_nets [lsort -unique $reset_nets]
+set_net_routing -layers Metal4-Metal5 [lmap net $reset_nets {$net getName}]
+puts "reset nets on Metal4-Metal5: [llength $reset_nets]"
+
+# clock trees
+# The Liberty fanout limit of 8 binds the leaves. Skew is bounded so that the port registers stay in step
+# with their pads.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2
+set_propagated_clock [all_clocks]
+
+# forwarded transmit clock
+# pad_tx_clk is fed from the tree beside the transmit output registers, one level above their leaf, so
+# that tx_clk leaves the chip in step with tx_data.
+proc cell_output_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
+proc forward_tx_clock {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    set points {}
+    foreach bterm [$block getBTerms] {
+        if {![string match {tx_data\[*} [$bterm getName]]} continue
+        set pad_input [[$block findInst [port_pad [$bterm getName]]] findITerm c2p]
+        # through the scan-out mux to the register
+        set register [[cell_output_of [net_source [$pad_input getNet]]] getInst]
+        if {[$register findITerm A0] ne "NULL"} {
+            set register [[cell_output_of [net_source [[$register findITerm A0] getNet]]] getInst]
+        }
+        set clock [$register findITerm CLK]
+        if {$clock eq "NULL"} {
+            error "[$bterm getName] is not driven by a register"
+        }
+        dict incr leaves [[$clock getNet] getName]
+        lappend points [inst_center $register]
+    }
+    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set parent [[$driver findITerm A] getNet]
+    set tap_net [expr {[llength [$parent getITerms]] <= 8 ? $parent : $leaf}]
+
+    set pad_input [[$block findInst [port_pad tx_clk]] findITerm c2p]
+    $pad_input disconnect
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] tx_clk_leaf]
+    set output [odb::dbNet_create $block tx_clk_forward]
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm X] connect $output
+    $pad_input connect $output
+    lassign [mean_point $points] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "tx_clk: fed from [$tap_net getName] beside [dict size $leaves] leaves of the output registers"
+}
+forward_tx_clock
+global_connect
+detailed_placement
+
+# repair after the tree
+# Hold into the SRAMs needs 0.1 ns in hand at the fast corner.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(FLOW_OUT)/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(FLOW_OUT)/hold.rpt
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+
+write_db $::env(FLOW_OUT)/cts.odb
+write_def $::env(FLOW_OUT)/cts.def
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000
+    sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000} $::env(FLOW_OUT)/cts.v
