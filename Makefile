@@ -13,7 +13,7 @@ PLACE_DENSITY ?= 0.6
 RTL_LIST ?= $(BUILD)/files.txt
 
 .PHONY: check-gating check-gating-cases check-xprop check-xprop-netlist check-xprop-cases test-latency checks
-.PHONY: all synth floorplan scan place cts route eco final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
+.PHONY: all synth floorplan scan place cts shift-repair route eco final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
 all: place
 
 # a stage reruns only when the content of its inputs changes
@@ -93,14 +93,26 @@ $(BUILD)/cts/cts.def: $(BUILD)/cts/inputs.sha
 
 cts: $(BUILD)/cts/cts.def
 
+# repair under the shift constraints
+SHIFT_REPAIR_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/shift_repair.tcl
+
+$(BUILD)/shift_repair/inputs.sha: $(BUILD)/cts/cts.def $(BUILD)/cts/cts.odb FORCE
+	$(call hash,$(filter-out FORCE,$^) $(SHIFT_REPAIR_SCRIPTS) $(SHIFT_SDC),$(TOOL_VERSIONS))
+
+$(BUILD)/shift_repair/shift_repair.odb: $(BUILD)/shift_repair/inputs.sha
+	FLOW_IN=$(BUILD)/cts FLOW_SDC=$(SHIFT_SDC) FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" \
+		$(call layout,flow/shift_repair.tcl,$(@D)/shift_repair.log)
+
+shift-repair: $(BUILD)/shift_repair/shift_repair.odb
+
 # global and detailed routing, antenna repair
 ROUTE_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/test_pins.tcl flow/route.tcl
 
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.def FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/shift_repair/shift_repair.odb FORCE
 	$(call hash,$< $(ROUTE_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
-	FLOW_IN=$(BUILD)/cts FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" \
+	FLOW_IN=$(BUILD)/shift_repair FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" \
 		$(call layout,flow/route.tcl,$(@D)/route.log)
 
 route: $(BUILD)/route/route.odb

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $::env(FLOW_IN)/cts.odb
+read_db $::env(FLOW_IN)/shift_repair.odb
 source flow/timing.tcl
 source flow/test_pins.tcl
 set_signoff_aim

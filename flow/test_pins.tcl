@@ -9,9 +9,9 @@ unset_case_analysis [get_ports scan_en]
 # 50 ns clocks apply, so the function's tx_clk budget must not drive repair on them
 set_false_path -through [get_pins -of_objects [get_cells u_scan_out_*] -filter "name == A1"]
 
-# rst_n reaches data pins only through the test_mode bypass, and in test mode a data pin captures only with
-# scan_en low, while the tester holds rst_n
-set_false_path -from [get_ports rst_n] -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
-
 # with test_mode high the soft-reset holds pass the bypass too, but only in shift, where every clock is 50 ns
 set_false_path -from [all_clocks] -through [get_pins -of_objects [get_cells u_core.u_reset_ctrl.u_rst_*.u_bypass] -filter "name == A1"]
+
+# scan inputs are timed in shift alone, where the stage after the clock tree pads them for hold against the
+# chains' own clocks; against rx_clk that padding would read as a setup miss
+set_false_path -setup -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SCD"]
