@@ -24,3 +24,15 @@ four_state_sim = $(SIM_TOOL) sim -f $(1) $(2) --top $(3) -nospecify --seed 1 --t
 
 # a unit bench that reaches inside the design: $(call unit_sim,FILE_LIST,BENCH,TOP,LOG,OPTIONS)
 unit_sim = $(SIM_TOOL) sim +define+FUNCTIONAL -Itb -f $(1) $(2) --top $(3) -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(5) > $(4) 2>&1
+
+# the testbench compiled into a program that writes net activity, for runs on the layout netlist that the
+# four-state simulation takes too long for; files matching UNTRACED (the kit's cell and memory models) are
+# left out of the activity, which keeps the run fast
+# $(call activity_build,FILE_LIST,BENCH,TOP,BUILD_DIR,LOG,UNTRACED,SECONDS)
+activity_build = mkdir -p $(4) && printf '`verilator_config\ntracing_off -file "%s"\n' '$(6)' > $(4)/untraced.vlt && \
+	timeout $(7) $(SIM_TOOL) verilate --binary --timing --trace-saif -Wno-fatal +define+FUNCTIONAL -Itb --Mdir $(4)/obj \
+	-j $(THREADS) $(4)/untraced.vlt -f $(1) $(2) --top-module $(3) > $(5) 2>&1
+
+# one run of that program, which writes the activity file named by a plusarg of the bench:
+# $(call activity_run,BUILD_DIR,TOP,LOG,PLUSARGS)
+activity_run = $(1)/obj/V$(2) $(4) > $(3) 2>&1
