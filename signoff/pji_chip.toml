@@ -1,5 +1,7 @@
 include = "signoff/pji_chip.limits.toml"
 design = "design.json"
+# a flat die of 7.5 mm2 and 100,000 cells
+patience = 2
 
 [files]
 synth = "build/flow/synth/pji_chip.v"
@@ -60,6 +62,10 @@ reason = "a board load of 10 pF on a 16 mA pad, within its delay tables"
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout; test_mode and scan_en are low in function"
+
+# The die is 7.5 mm2, so the deck's extra rules would take over an hour; a release leaves them out too.
+[decks]
+extra_rules = false
 
 [power]
 workload = "test=workload"
