@@ -35,6 +35,7 @@
     "rtl/tx_timing.v",
     "rtl/tx_toh.v",
     "rtl/pji_core.v",
+    "rtl/scan_retime.v",
     "rtl/scan_tap.v",
     "rtl/pji_chip.v"
   ],

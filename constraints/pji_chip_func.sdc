@@ -31,17 +31,6 @@ set rx_inputs [get_ports {rx_data[*]}]
 set_input_delay -clock rx_clk -max 5.1 $rx_inputs
 set_input_delay -clock rx_clk -min 1.0 $rx_inputs
 
-# scan inputs
-# The eight scan inputs (rx_data[4k]) share the receive pads and reach the first flop of each chain through
-# hold padding that the shift mode needs against the chains' own clocks. In function scan_en is held low by
-# the case analysis above, so every scan flop takes D and its SCD pin captures nothing (the kit cell's next
-# state is SCD when SCE is high, D when it is low); the paths into SCD are cut.
-set scan_inputs {}
-for {set chain 0} {$chain < 8} {incr chain} {
-    lappend scan_inputs "rx_data\[[expr {4 * $chain}]\]"
-}
-set_false_path -from [get_ports $scan_inputs] -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SCD"]
-
 # transmit bus, against the forwarded clock at its pad
 set tx_outputs [get_ports {tx_data[*]}]
 set_output_delay -clock tx_clk -max 6.4 $tx_outputs

@@ -84,6 +84,13 @@ proc stitch_chains {} {
 
         set bit [expr {4 * $chain}]
         set scan_in [[[$block findInst [port_pad "rx_data\[$bit\]"]] findITerm p2c] getNet]
+        if {$chain >= 1 && $chain <= 6} {
+            set retime [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_scan_in_$chain.retimed*]
+            if {$retime eq ""} {
+                error "no retiming register for chain $chain"
+            }
+            set scan_in [[[$block findInst $retime] findITerm Q] getNet]
+        }
         set out_pad [$block findInst [port_pad "tx_data\[$bit\]"]]
         set tap [[driver_of [[$out_pad findITerm c2p] getNet]] getInst]
         while {[$tap findITerm A1] eq "NULL" && [$tap findITerm A] ne "NULL"} {

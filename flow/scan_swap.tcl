@@ -19,11 +19,13 @@ foreach {plain scan} $twins {
     set twin($plain) [$db findMaster $scan]
 }
 
+# the scan-in retiming registers feed the chains and stay out of them
 set swapped 0
 foreach inst [$block getInsts] {
     set plain [[$inst getMaster] getName]
     if {![info exists twin($plain)]} continue
     set name [$inst getName]
+    if {[string match u_scan_in_* $name]} continue
     set pins {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -234,6 +234,29 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set in_pad [port_pad "rx_data\[$bit\]"]
     set out_pad [port_pad "tx_data\[$bit\]"]
     set net [[[$block findInst $in_pad] findITerm p2c] getNet]
+
+    # core chains enter through their falling-edge retiming register
+    set entry "pad"
+    if {$chain >= 1 && $chain <= 6} {
+        set entry "no retiming register"
+        foreach iterm [loads $net] {
+            set gate [$iterm getInst]
+            set output ""
+            foreach pin [$gate getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set output [$pin getNet]
+                }
+            }
+            if {$output eq "" || $output eq "NULL"} continue
+            foreach load [loads $output] {
+                if {[string match u_scan_in_$chain.retimed* [[$load getInst] getName]] &&
+                    [[$load getMTerm] getName] eq "D"} {
+                    set entry [[$load getInst] getName]
+                    set net [[[$load getInst] findITerm Q] getNet]
+                }
+            }
+        }
+    }
     set length 0
     set clocks {}
     set end ""
@@ -263,8 +286,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
     }
     set wanted [expr {$chain == 0 ? "rx_clk" : ($chain == 7 ? "tx_ref_clk" : "core_clk")}]
-    verdict [expr {$length > 0 && $reaches && $clocks eq $wanted}] \
-        "chain $chain: $length registers from rx_data\[$bit\] to tx_data\[$bit\]: [expr {$reaches ? "reaches" : "does not reach"}] the pad, clocks {$clocks}, planned $wanted"
+    verdict [expr {$length > 0 && $reaches && $clocks eq $wanted && $entry ne "no retiming register"}] \
+        "chain $chain: $length registers from rx_data\[$bit\] to tx_data\[$bit\] (entry: $entry): [expr {$reaches ? "reaches" : "does not reach"}] the pad, clocks {$clocks}, planned $wanted"
     incr chained $length
 }
 verdict [expr {$chained == $scan_flops}] "$chained of $scan_flops scan registers are on a chain"

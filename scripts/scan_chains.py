@@ -13,6 +13,7 @@ BUFFER_CELL = re.compile(r'sg13g2_(buf|dlygate\w+|dlyb\w*)_\d+$')
 INVERTER_CELL = re.compile(r'sg13g2_inv_\d+$')
 CLOCK_GATE_CELL = re.compile(r'sg13g2_slgcp_\d+$')
 MUX_CELL = re.compile(r'sg13g2_mux2_\d+$')
+RETIME_REGISTER = re.compile(r'\\?u_scan_in_[1-6]\.retimed')
 INPUT_PAD_CELL = re.compile(r'sg13g2_IOPadIn$')
 OUTPUT_PAD_CELL = re.compile(r'sg13g2_IOPadOut\w*$')
 
@@ -313,6 +314,11 @@ def pad_on_port(netlist, port, pattern):
     return pads[0]
 
 
+def output_of(netlist, instance):
+    outputs = [net for pin, net in netlist.pins[instance].items() if pin in ('X', 'Y', 'Q')]
+    return outputs[0] if outputs else None
+
+
 def trace_chain(netlist, chain, problems):
     scan_in = f'rx_data[{4 * chain}]'
     scan_out = f'tx_data[{4 * chain}]'
@@ -323,8 +329,21 @@ def trace_chain(netlist, chain, problems):
     if tap is None or not MUX_CELL.match(netlist.cells[tap]) or inversions % 2:
         raise InputError(f'chain {chain}: no scan output mux in front of {scan_out}')
 
+    # a core chain enters through its falling-edge retiming register
     members = []
     net = start
+    if 1 <= chain <= 6:
+        retimers = [instance for instance, pin, _ in forward(netlist, start)
+                    if any(load_pin == 'D' and RETIME_REGISTER.match(load)
+                           for load, load_pin, _ in forward(netlist, output_of(netlist, instance)))]
+        registers = [load for instance in retimers
+                     for load, load_pin, _ in forward(netlist, output_of(netlist, instance))
+                     if load_pin == 'D' and RETIME_REGISTER.match(load)]
+        if len(registers) != 1 or not registers[0].lstrip('\\').startswith(f'u_scan_in_{chain}.'):
+            problems.append(f'chain {chain}: {scan_in} reaches {len(registers)} retiming registers')
+            return scan_in, scan_out, members, False
+        members.append(registers[0])
+        net = netlist.pins[registers[0]]['Q']
     while True:
         reached = forward(netlist, net)
         steps = [(instance, pin, inversions) for instance, pin, inversions in reached
@@ -374,7 +393,8 @@ def main():
                     problems.append(f'{instance} is on chains {owner[instance]} and {chain}')
                 owner[instance] = chain
                 clock, inversions = input_port_behind(netlist, netlist.pins[instance]['CLK'])
-                if clock != CHAIN_CLOCKS[chain] or inversions % 2:
+                falling = bool(RETIME_REGISTER.match(instance))
+                if clock != CHAIN_CLOCKS[chain] or inversions % 2 != falling:
                     problems.append(f'chain {chain}: {instance} is clocked from {clock}, not {CHAIN_CLOCKS[chain]}')
         for instance in scan_flops:
             enable, inversions = input_port_behind(netlist, netlist.pins[instance]['SCE'])
@@ -383,6 +403,7 @@ def main():
         unchained = [instance for instance in scan_flops if instance not in owner]
         for instance in unchained[:20]:
             problems.append(f'{instance} is on no chain')
+        plain_flops = [instance for instance in plain_flops if not RETIME_REGISTER.match(instance)]
         for instance in plain_flops[:20]:
             problems.append(f'{instance} ({netlist.cells[instance]}) has no scan input')
     except InputError as error:

@@ -106,7 +106,9 @@ module scan_shift_tb;
                     shifts[chain]++;
                 end
             end
-            #(PERIOD_NS / 2.0);
+            // the pulse ends before the scan inputs change again, because the core chains'
+            // retiming registers take them on the falling edge
+            #(PERIOD_NS / 5.0);
             case (clock)
                 0: rx_clk = 1'b0;
                 1: core_clk = 1'b0;
