@@ -78,8 +78,8 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2
 set_propagated_clock [all_clocks]
 
 # forwarded transmit clock
-# pad_tx_clk is fed from the tree beside the transmit output registers, one level above their leaf, so
-# that tx_clk leaves the chip in step with tx_data.
+# pad_tx_clk is fed from the tree beside the transmit output registers, from the lowest net that no clock
+# gate can stop, so that tx_clk leaves the chip free-running and close in step with tx_data.
 proc cell_output_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -109,14 +109,49 @@ proc forward_tx_clock {} {
         lappend points [inst_center $register]
     }
     set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+
+    # the nets from the leaf to the pad, and the free-running part: no clock gate on it or above it
+    set chain {}
+    set net $leaf
+    while {1} {
+        lappend chain $net
+        set inst [[cell_output_of $net] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
         }
     }
-    set parent [[$driver findITerm A] getNet]
-    set tap_net [expr {[llength [$parent getITerms]] <= 8 ? $parent : $leaf}]
+    set path $chain
+    foreach net $chain index [lsearch -all $chain *] {
+        if {[string match sg13g2_slgcp_* [[[[cell_output_of $net] getInst] getMaster] getName]]} {
+            set path [lrange $chain [expr {$index + 1}] end]
+        }
+    }
+
+    # lowest net of that part with the root's polarity and room for one more load
+    set inversions {}
+    set count 0
+    foreach net [lreverse $path] {
+        if {[string match sg13g2_inv_* [[[[cell_output_of $net] getInst] getMaster] getName]]} {
+            incr count
+        }
+        lappend inversions $count
+    }
+    set inversions [lreverse $inversions]
+    set tap_net ""
+    foreach net $path inverted $inversions {
+        if {$inverted % 2 == 0 && [llength [$net getITerms]] <= 8} {
+            set tap_net $net
+            break
+        }
+    }
+    if {$tap_net eq ""} {
+        error "tx_clk: no free-running net of tx_ref_clk with room for the forwarded clock"
+    }
 
     set pad_input [[$block findInst [port_pad tx_clk]] findITerm c2p]
     $pad_input disconnect
@@ -128,7 +163,7 @@ proc forward_tx_clock {} {
     lassign [mean_point $points] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "tx_clk: fed from [$tap_net getName] beside [dict size $leaves] leaves of the output registers"
+    puts "tx_clk: fed from [$tap_net getName], [lsearch $path $tap_net] levels above the free-running end of the tree"
 }
 forward_tx_clock
 global_connect
