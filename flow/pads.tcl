@@ -119,5 +119,24 @@ proc place_pad_ring {ring_offset pad_depth west east north south} {
 
     # bond pads sit outside the pads, under the seal ring's margin
     place_bondpad -bond bondpad_70x70 -offset [list 5.0 -70.0] [concat $west $east $north $south]
+
+    # Signal ports sit on their bond pads' Metal5 rather than TopMetal2, because no signal net may have
+    # metal above Metal5; the bond pad joins its layers itself. Supply ports stay on TopMetal2.
+    set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set rects {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            odb::dbBPin_destroy $bpin
+        }
+        foreach rect $rects {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $metal5 {*}$rect
+            $bpin setPlacementStatus FIRM
+        }
+    }
     remove_io_rows
 }
