@@ -1,0 +1,21 @@
+# GDS with the cells' layouts, seal ring and fill
+GDS_DEF ?= $(BUILD)/final/pji_chip.def
+GDS_OUT ?= $(BUILD)/final/pji_chip.gds
+GDS_WORK ?= build/gds
+GDS_THREADS ?= 4
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(GDS_OUT): $(GDS_DEF) flow/gds.py flow/gds_fill.py
+	@mkdir -p $(GDS_WORK)
+	$(GDS_PYTHON) flow/gds.py --def $< --out $@ --work $(GDS_WORK) --threads $(GDS_THREADS) > $(GDS_WORK)/gds.log 2>&1; \
+		status=$$?; tail -n 14 $(GDS_WORK)/gds.log; exit $$status
+
+gds: $(GDS_OUT)
+
+# faults that must stop the stage; the chip case takes the routed DEF once there is one
+GDS_CASE_DEF ?= $(firstword $(wildcard $(GDS_DEF)) $(BUILD)/place/place.def)
+
+gds-cases: $(GDS_CASE_DEF)
+	tests/cases/gds_cases.sh $(GDS_WORK)/cases $(GDS_CASE_DEF) $(GDS_PYTHON)
+
+.PHONY: gds gds-cases
