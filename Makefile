@@ -13,7 +13,7 @@ PLACE_DENSITY ?= 0.6
 RTL_LIST ?= $(BUILD)/files.txt
 
 .PHONY: check-gating check-gating-cases check-xprop check-xprop-netlist check-xprop-cases test-latency checks
-.PHONY: all synth floorplan scan place cts shift-repair route eco final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
+.PHONY: all synth floorplan scan place cts shift-repair route eco final final-checks image-final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
 all: place
 
 # a stage reruns only when the content of its inputs changes
@@ -248,9 +248,28 @@ image: $(BUILD)/place/place.def
 		$(BUILD)/place/setup.rpt; } > runs/pji_chip_placed_paths.rpt
 
 # checks of the layout and its netlist
-include mk/netlist.mk mk/layout_checks.mk
+include mk/netlist.mk mk/layout_checks.mk mk/gds.mk mk/power.mk
+
+# picture of the routed layout for the README
+image-final: $(BUILD)/final/pji_chip.def
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< IMAGE_FILE=$(BUILD)/final/routed.png IMAGE_RESOLUTION=3 \
+		openroad -exit -no_splash -threads $(THREADS) flow/image.tcl > $(BUILD)/final/image.log 2>&1
+	convert $(BUILD)/final/routed.png -resize 60% -colors 32 -strip PNG8:runs/pji_chip_routed.png
 
 ci: bench place shift check-floorplan check-floorplan-cases checks early equiv
 
-signoff: $(BUILD)/place/place.def
-	signoff run $(SIGNOFF) -j $(THREADS)
+# the whole sign-off on the final layout, then the project's own checks of it; the verdict is sign-off's
+FINAL_CHECKS := check-floorplan check-gating check-xprop-netlist check-scan-shift check-bist-netlist check-clocks \
+	check-tm2 check-power check-sram-enables
+FINAL_CHECK_CASES := check-floorplan-cases check-gating-cases check-xprop-cases check-scan-shift-cases \
+	check-bist-netlist-cases check-clocks-cases check-tm2-cases check-power-cases check-sram-enables-cases
+
+final-checks:
+	$(MAKE) -k $(FINAL_CHECKS) $(FINAL_CHECK_CASES) GATING_NETLIST=$(BUILD)/final/pji_chip.v \
+		XPROP_NETLIST=$(BUILD)/final/pji_chip.v CLOCK_DEF=$(BUILD)/final/pji_chip.def \
+		CLOCK_SPEF=$(BUILD)/final/pji_chip.spef NETLIST=$(BUILD)/final/pji_chip.v SPEF=$(BUILD)/final/pji_chip.spef
+
+signoff: $(BUILD)/final/pji_chip.gds
+	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/full; status=$$?; \
+		$(MAKE) final-checks; checks=$$?; \
+		echo "sign-off exit $$status, own checks exit $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
