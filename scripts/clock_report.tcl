@@ -194,15 +194,25 @@ foreach clock [all_clocks] {
         "$name has a clock tree ([expr {[dict get $tree buffers] + [dict get $tree inverters]}] buffers and inverters between its pad and its sinks)"
     if {[llength $registers] == 0} continue
 
+    # registers on the falling edge are reported apart, since their edge comes half a period later
     set values {}
     set ranked {}
+    set falling {}
     foreach item $registers {
         lassign $item pin parity
         set arrival [insertion $pin $parity $clock]
         set register [get_full_name [get_cells -of_objects $pin]]
         set arrivals($register) $arrival
+        if {$parity} {
+            lappend falling $arrival
+            continue
+        }
         lappend values $arrival
         lappend ranked [list $arrival $register]
+    }
+    if {[llength $falling]} {
+        lassign [spread $falling] low high
+        puts [format "%s: insertion at %d falling-edge register clock pins %.3f to %.3f" $name [llength $falling] $low $high]
     }
     lassign [spread $values] least most mean skew
     set ranked [lsort -real -index 0 $ranked]
