@@ -5,8 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it, and the revised architecture was reviewed again the same way. Each
 row gives a failing case that was shown, its severity, the fix now in the
 specification, and the testbench run or check that covers it. Runs are named
-as the testbench selects them (test=NAME). A run marked planned is not yet in
-the testbench.
+as the testbench selects them (test=NAME); make targets name the project's
+own checks.
 
 Plan
 ----
@@ -116,11 +116,12 @@ Plan
        core_clk a 2.5 ns insertion from the north pad gives about -1.8 ns of
        hold at 1.0 ns minimum input delay.
      - moderate
-     - Each scan port constrained against its own chain's clock at its pin;
-       delay cells on the scan-in branches sized from the built tree; first and
-       last register of each chain beside its pad.
-     - shift-mode timing at both corners, scan shift simulation through every
-       chain (planned)
+     - Each scan port constrained against its own chain's clock at its pin.
+       The core chains enter through a register on the falling edge of
+       core_clk, held at 0 outside test mode, since padding the scan inputs for
+       hold broke the 8 ns bound on the same path in function.
+     - sign-off slack in the shift and func modes at three corners, make
+       check-scan-shift on the final netlist
 
 Revised architecture
 --------------------
@@ -164,8 +165,8 @@ Revised architecture
      - serious
      - LOS also when the receive FIFO delivers no word for 256 core cycles;
        store overflow and underflow are re-acquire triggers.
-     - test=los (stopped rx_clk), test=stress (store underflow and overflow,
-       planned)
+     - test=los (stopped rx_clk), test=sts12 (store underflow from paused
+       rx_clk), test=pointer (store overflow from paused tx_ref_clk)
    * - 5
      - With one slot per engine, 16 engines cannot put all 48 slots under
        sequences, so the full-load workload could not be run.
@@ -194,4 +195,40 @@ Revised architecture
        on and none after.
      - test=workload (B3_MASK on all 48 slots, B3 checked in every SPE),
        test=sts12, tests/model/test_chip.py (B3 corruption on and off),
-       test=parity (mask turned off in traffic, planned)
+       the RTL with the mask turned off in traffic is not simulated
+
+Found in verification and sign-off
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The counter updater picks a lane's candidate in one cycle and takes it
+       in the next. The take cleared the slip count and the candidate of the
+       later cycle, so slips arriving in between were lost without
+       STICKY.count_lost (counter 247 counted 39 of 42 store overflows).
+     - serious
+     - The take clears what was offered at the pick and subtracts only the
+       offered slip amount.
+     - test=pointer (store overflow), test=sts12 (store underflow)
+   * - 2
+     - The forwarded tx_clk was tapped from a clock-tree leaf behind a lane
+       clock gate, so it stopped in STS-12.
+     - serious
+     - The tap is taken from the free-running part of the tx_ref_clk tree.
+     - sign-off equiv, rtl and gatesim (test=sts12, test=resets) on the final
+       netlist
+   * - 3
+     - The scan inputs need about 2 ns of hold padding in shift, which breaks
+       the 8 ns rx_clk to core_clk bound on the same path in function.
+     - moderate
+     - Core chains enter through a falling-edge retiming register, held at 0
+       outside test mode.
+     - sign-off slack, constrained and crossings; make check-scan-shift
