@@ -5,8 +5,9 @@ FUNC_SDC := constraints/pji_chip_func.sdc
 SHIFT_SDC := constraints/pji_chip_shift.sdc
 SIGNOFF := signoff/pji_chip.toml
 
-# the core width is fixed at RTL freeze; empty, the floorplan sizes it from the netlist at 52% utilization
-CORE_WIDTH ?=
+# the core width, fixed at RTL freeze from the netlist at 52% starting utilization and the plan's core height;
+# empty, the floorplan sizes it from the netlist
+CORE_WIDTH ?= 1155.36
 PLACE_DENSITY ?= 0.6
 
 # a file list other than design.json's, such as a stand-in core while the RTL is written

@@ -687,4 +687,7 @@ chains 1 to 6 the core_clk registers. The scan ports keep the figures of the
 line buses (input 1.0 to 5.1 ns, output 1.0 to 6.4 ns, 10 pF) against the
 clock of their own chain at its pin. test_mode forces every clock gate on and
 bypasses the reset synchronizers, and selects the chain outputs onto
-tx_data[4k].
+tx_data[4k]. Chains 1 to 6 enter through a retiming register clocked on the
+falling edge of core_clk, so each is one stage longer than its scan flops. A
+scan input that changes 1.0 to 5.1 ns after a rising edge of core_clk at its
+pin is taken at the falling edge that follows.

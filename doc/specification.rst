@@ -631,9 +631,14 @@ holds the rx_clk registers, chain 7 the tx_ref_clk registers, and chains 1
 to 6 the core_clk registers, balanced. test_mode forces every clock gate on,
 bypasses the reset synchronizers and selects the chain outputs. Each scan
 port is constrained against the clock of its own chain at that clock's pin.
-The core tree's insertion exceeds the 1.0 ns minimum input delay, so hold on
-the core chains' scan inputs is met with delay cells sized from the built
-tree, and the first and last register of each chain sit next to their pads.
+The core tree's insertion (about 2.5 to 3 ns) exceeds the 1.0 ns minimum
+input delay, and delay cells on the scan inputs would break the 8 ns bound
+that the same path from rx_clk carries in function. Each core chain therefore
+enters through a register on the falling edge of core_clk (u_scan_in_1 to
+u_scan_in_6), which moves the hold check half a period away and is held at 0
+outside test mode. A core chain is one stage longer than its count of scan
+flops, and a scan input is taken on the falling edge of core_clk that
+follows the rising edge at which the tester changed it.
 
 Memory BIST
 ~~~~~~~~~~~

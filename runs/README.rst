@@ -1,23 +1,42 @@
 Runs
-====
+=====
 
-Each row is one run of the flow on the full design, at the slow corner
-(1.08 V, 125 C) in the functional mode unless the row names shift, with ideal clocks, 5% derates and the
-specification's uncertainties. Slacks are those that the placement step
-reports (``build/flow/place/place.log``, ``setup.rpt`` and ``hold.rpt``), and
-the area is that of the standard cells after repair. The hold figure before
-the clock tree is set by the memories' input hold, which the tree stage is to
-repair. No run has been routed, so there is no DRC count.
+Each row is one run of the flow on the full design. Placement rows are at the
+slow corner (1.08 V, 125 C) in the functional mode unless the row names shift,
+with ideal clocks, 5% derates and the specification's uncertainties, as the
+placement step reports them (``build/flow/place/place.log``). Layout rows give
+each stage's own figures: setup at the slow corner and hold at the fast one,
+with the flow's sign-off aim, on estimated wires up to the clock tree, on
+global routes in the routing stage and on extracted wires from the ECO stage
+on. The final stage reports plain slow-corner timing. Area is that of the
+standard cells.
 
-=====================  ==========  ======  =======  =======  ========  ====  ===========
-Run                    Stage       WNS ns  TNS ns   Hold ns  Overflow  DRC   Area um2
-=====================  ==========  ======  =======  =======  ========  ====  ===========
-channel blockages      placement   -12.55  -4,216   not read 0.099     none  1,590,432
-no channel blockages   placement   +0.61   0        -0.58    0.099     none  1,593,258
-before the reset mux   placement   +0.67   0        -0.57    0.099     none  1,628,585
-bed75db, func          placement   +0.70   0        -0.58    0.099     none  1,625,015
-bed75db, shift         placement   -3.65   -3,724   -0.58    0.099     none  1,625,015
-=====================  ==========  ======  =======  =======  ========  ====  ===========
+=====================  ==============  ======  ========  =======  ========  ====  ===========
+Run                    Stage           WNS ns  TNS ns    Hold ns  Overflow  DRC   Area um2
+=====================  ==============  ======  ========  =======  ========  ====  ===========
+channel blockages      placement       -12.55  -4,216    not read 0.099     none  1,590,432
+no channel blockages   placement       +0.61   0         -0.58    0.099     none  1,593,258
+before the reset mux   placement       +0.67   0         -0.57    0.099     none  1,628,585
+bed75db, func          placement       +0.70   0         -0.58    0.099     none  1,625,015
+bed75db, shift         placement       -3.65   -3,724    -0.58    0.099     none  1,625,015
+trees only             clock tree      -10.98  n/a       +0.10    n/a       n/a   n/a
+resets on Metal4-5     clock tree      -0.09   -0.30     +0.10    n/a       n/a   n/a
+cb33b39                final           -0.03   -0.04     -0.09    0         0     n/a
+3ad4afb                placement       +0.85   0         -0.57    n/a       none  1,631,391
+3ad4afb                clock tree      -0.07   -0.84     +0.10    n/a       n/a   2,419,470 (1)
+3ad4afb                shift repair    +0.52   0         +0.10    n/a       n/a   n/a
+3ad4afb                global route    -0.14   -5.25     +0.10    0 (2)     n/a   n/a
+3ad4afb                ECO             -0.10   -1.40     +0.09    0         0     n/a
+3ad4afb                final           +0.01   0         -0.14    0         0     2,462,464 (1)
+=====================  ==============  ======  ========  =======  ========  ====  ===========
+
+(1) Design area with the macros, as ``report_design_area`` gives it (63% and
+64% of the core). (2) 599 gcell edges go over the adjusted capacity by 858
+tracks, all of which have free tracks, so no edge overflows.
+
+The final stage's hold figure is read at the slow corner alone on plain
+tables; sign-off, which reads every corner on its own extraction, is the
+judge (``first_signoff.rst`` and the README's table).
 
 Records:
 
@@ -25,6 +44,9 @@ Records:
 - ``channel_blockages.rst``: why the channels beside the macros carry no blockage.
 - ``placement.rst``: the placed design, its checks and worst paths.
 - ``shift_reset_bypass.rst``: the reset bypass mux and the shift-mode reset paths it exposed.
+- ``reset_trees.rst``: reset trees, the test pins in the layout stages and the shift-mode repair.
+- ``first_signoff.rst``: the first whole sign-off and the faults it found.
 
 ``pji_chip_placed.png`` and ``pji_chip_placed_paths.rpt`` are written by
-``make image`` from the current placement.
+``make image`` from the current placement, and ``pji_chip_routed.png`` by
+``make image-final`` from the final layout.
