@@ -20,6 +20,7 @@ SRAM = KIT / "libs.ref/sg13g2_sram"
 KLAYOUT_TECH = KIT / "libs.tech/klayout"
 RULES = KLAYOUT_TECH / "tech/drc/rule_decks/sg13g2_tech_default.json"
 RULES_OVERRIDE = KLAYOUT_TECH / "python/sg13g2_pycell_lib/sg13g2_tech_mod.json"
+FULL_DECK = KLAYOUT_TECH / "tech/drc/rule_decks/sg13g2_maximal.drc"
 
 LIBRARIES = [
     (PLATFORM / "lef/sg13g2_stdcell.lef", PLATFORM / "gds/sg13g2_stdcell.gds"),
@@ -56,7 +57,14 @@ def kit_rules():
     rules = json.loads(RULES.read_text())["drc_rules"]
     if RULES_OVERRIDE.exists():
         rules.update(json.loads(RULES_OVERRIDE.read_text()).get("drc_rules", {}))
-    return {name: float(value) for name, value in rules.items() if isinstance(value, (int, float))}
+    rules = {name: float(value) for name, value in rules.items() if isinstance(value, (int, float))}
+
+    # the minimum width of metal fill stands only in the kit's full deck, as the text of rules M1Fil.a1 to M5Fil.a1
+    widths = re.findall(r'"Min\. Metal[1-5]:filler width = ([\d.]+)"', FULL_DECK.read_text())
+    if len(widths) != 5 or len(set(widths)) != 1:
+        raise StageError(f"{FULL_DECK} does not give one minimum width for Metal1 to Metal5 fill: {widths}")
+    rules["MFil_min_width"] = float(widths[0])
+    return rules
 
 
 def lef_facts(paths):

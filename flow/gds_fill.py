@@ -12,15 +12,16 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "
 # the memories' LEFs block these layers over the whole macro
 MACRO_BLOCKED = ("Metal1", "Metal2", "Metal3", "Metal4")
 
-# metal fill aims at this share of the die and covers between these shares of the free area, which keeps the
-# global density inside the kit's 35 to 60% and an 800 um window under its 75%
+# metal fill aims at this share of each tile on Metal1 to Metal5 and of the die on the top metals, where it covers
+# between these shares of the free area; this keeps the global density inside the kit's 35 to 60% and an 800 um window
+# under its 75%
 METAL_TARGET = 0.5
 METAL_COVER = (0.2, 0.6)
-# fill shapes in um (width, height), largest first; after the first, Metal1 to Metal5 take bars along their routing
-# direction and then squares of the minimum width, at the minimum space, which reach between routed wires
-METAL_SHAPES = [(3.0, 3.0), (3.0, 1.0), (1.0, 1.0)]
 TOP_METAL_SHAPES = [(5.0, 10.0), (5.0, 5.0)]
-VERTICAL = ("Metal2", "Metal4", "TopMetal1")
+VERTICAL = ("TopMetal1",)
+# thinning order of Metal1 to Metal5 pieces within each 4 x 4 block of cut cells (an ordered dither), so that a tile
+# that needs only part of its pieces keeps them evenly spread
+THINNING = ((0, 8, 2, 10), (12, 4, 14, 6), (3, 11, 1, 9), (15, 7, 13, 5))
 FRONT_END_SMALL = (2.0, 1.0)
 
 
@@ -68,8 +69,6 @@ def free_areas(layout, top, scripts, threads):
         processor.output(f"{name}_before", before[name])
         processor.queue(f"_output({name}_before, (_tile & ({name}_drawn_shapes + {name}_filler_shapes)).area)")
     processor.execute("fill areas")
-    for region in free.values():
-        region.merge()
     return free, {name: total.value for name, total in before.items()}
 
 
@@ -86,10 +85,12 @@ def place(top, region, cell, step, origin, margin=0, shifts=1):
         for shift_y in range(shifts):
             # moves stay on the 10 nm grid, which keeps every fill shape on the kit's 5 nm manufacturing grid
             move = db.Vector(step[0] * shift_x // shifts // 10 * 10, step[1] * shift_y // shifts // 10 * 10)
-            remaining = db.Region()
+            # polygons that take no copy at all come back apart from the rest, and would otherwise be lost to the
+            # smaller shapes
+            remaining, untouched = db.Region(), db.Region()
             top.fill_region(region, cell.cell_index(), cell.bbox(), db.Vector(step[0], 0), db.Vector(0, step[1]), origin + move,
-                            remaining, db.Vector(margin, margin), None, db.Box())
-            region = remaining
+                            remaining, db.Vector(margin, margin), untouched, db.Box())
+            region = remaining + untouched
     return region
 
 
@@ -148,6 +149,73 @@ def metal_scripts(rules, zone, macros):
     return scripts
 
 
+class Tiles(db.TileOutputReceiver):
+    def __init__(self):
+        self.values = {}
+
+    def put(self, ix, iy, tile, value, dbu, clip):
+        # the processor frees its regions after this call
+        self.values[(ix, iy)] = value.dup() if isinstance(value, db.Region) else value
+
+
+def fill_metal(layout, top, script, free, rules, threads):
+    """Every part of the free area that is at least the minimum fill width wide, cut by lines one fill space wide into
+    pieces no longer than the maximum fill width, and thinned where a tile would pass METAL_TARGET. Returns the
+    pieces and the lowest and highest density of a tile before fill."""
+    width, longest, space = um(rules["MFil_min_width"]), um(rules["MFil_a2"]), um(script["space_fill"])
+    step = longest + space
+    die = top.bbox()
+
+    # tiles are a whole number of cut steps with a cut line centred on each tile edge, so that no piece crosses one
+    cuts = db.Region()
+    for x in range(die.left, die.right + step, step):
+        cuts.insert(db.Box(x - space // 2, die.bottom - step, x - space // 2 + space, die.top + step))
+    for y in range(die.bottom, die.top + step, step):
+        cuts.insert(db.Box(die.left - step, y - space // 2, die.right + step, y - space // 2 + space))
+    tile = step * max(1, round(um(TILE_UM) / step))
+
+    processor = db.TilingProcessor()
+    processor.frame = die.to_dtype(layout.dbu)
+    processor.dbu = layout.dbu
+    processor.tile_size(tile * layout.dbu, tile * layout.dbu)
+    processor.tile_origin(die.left * layout.dbu, die.bottom * layout.dbu)
+    processor.threads = threads
+    number = script["layer"][0]
+    processor.input("free", free)
+    processor.input("cuts", cuts)
+    processor.input("drawn", layout, top.cell_index(), layout.layer(number, 0))
+    drawn, found = Tiles(), Tiles()
+    processor.output("drawn_area", drawn)
+    processor.output("found", found)
+    # pieces with slanted edges (seal ring and pad corners) are dropped, which keeps every piece on the 5 nm grid;
+    # the width and space checks drop pieces whose parts meet only at a corner
+    processor.queue(f"""
+        _output(drawn_area, (_tile & drawn).area);
+        var pieces = ((free & _tile) - cuts).sized({-(width // 2)}).sized({width // 2}).rectilinear;
+        var faults = pieces.width_check({width}).polygons(1) + pieces.space_check({space}).polygons(1);
+        _output(found, pieces.not_interacting(faults));
+    """)
+    processor.execute(f"{script['name']} fill")
+
+    pieces, densities = db.Region(), []
+    for (ix, iy), region in found.values.items():
+        box = db.Box(die.left + ix * tile, die.bottom + iy * tile, die.left + (ix + 1) * tile, die.bottom + (iy + 1) * tile) & die
+        densities.append(drawn.values[(ix, iy)] / box.area())
+        need = METAL_TARGET * box.area() - drawn.values[(ix, iy)]
+        if need <= 0 or region.is_empty():
+            continue
+        share = need / region.area()
+        if share >= 1:
+            pieces += region
+            continue
+        keep = round(16 * share)
+        for piece in region.each():
+            corner = piece.bbox().p1 - die.p1
+            if THINNING[corner.x // step % 4][corner.y // step % 4] < keep:
+                pieces.insert(piece)
+    return pieces, (min(densities), max(densities))
+
+
 def pitch(size, cover, space):
     """The grid step that gives a shape of this size the cover wanted, on a 10 nm grid and at least space apart."""
     return max(size + space, math.ceil(size / math.sqrt(cover) / 10) * 10)
@@ -179,6 +247,10 @@ def fill(layout, top, inside, bond_pads, rows, rules, threads, log):
     scripts = {**front_end, **metals}
     free, before = free_areas(layout, top, scripts, threads)
 
+    # the grids need whole polygons; the metal pieces are cut in tiles and take the free area as the tiles left it
+    for key in ("activ", "poly", "topmetal1", "topmetal2"):
+        free[key].merge()
+
     # Activ and GatPoly squares in rows, two of Activ to one of GatPoly, since the cells leave Activ nearer its
     # minimum density; the two never cross
     square, gap = um(min(rules["AFil_a"], rules["GFil_a"])), um(max(rules["GFil_c"], rules["AFil_b"]))
@@ -202,20 +274,26 @@ def fill(layout, top, inside, bond_pads, rows, rules, threads, log):
           (size + space, size + space), origin, space, 2)
     added = {"activ": area([activ_cell, activ_small]), "poly": area([poly_cell, poly_small])}
 
-    # metals, the first shape on a grid whose cover brings the layer to the target
+    # Metal1 to Metal5 in pieces from each tile's own free area, the top metals on a grid whose cover brings the
+    # layer to the target
     for key, script in metals.items():
+        if not script["name"].startswith("TopMetal"):
+            pieces, (low, high) = fill_metal(layout, top, script, free[key], rules, threads)
+            cell = layout.create_cell(f"{top.name}_fill_{key}")
+            cell.shapes(layout.layer(script["layer"][0], FILLER)).insert(pieces)
+            top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+            added[key] = pieces.area()
+            log(f"  {script['name']}: {pieces.count()} pieces, tiles at {100 * low:.0f} to {100 * high:.0f}% before fill")
+            continue
+
         cover = (METAL_TARGET * die_area - before[key]) / max(free[key].area(), 1)
         cover = min(max(cover, METAL_COVER[0]), METAL_COVER[1])
-        top_metal = script["name"].startswith("TopMetal")
         region, cells = free[key], []
-        for level, (width, height) in enumerate(TOP_METAL_SHAPES if top_metal else METAL_SHAPES):
+        for level, (width, height) in enumerate(TOP_METAL_SHAPES):
             if script["name"] in VERTICAL:
                 width, height = height, width
             width, height, space = um(width), um(height), um(script["space_fill"])
-            if level == 0 or top_metal:
-                grid = (pitch(width, cover, space), pitch(height, cover, space))
-            else:
-                grid = (width + space, height + space)
+            grid = (pitch(width, cover, space), pitch(height, cover, space))
             cells.append(fill_cell(layout, f"{top.name}_fill_{key}_{level}", (script["layer"][0], FILLER), width, height))
             region = place(top, region, cells[-1], grid, origin, min(grid[0] - width, grid[1] - height), 1 if level == 0 else 2)
         added[key] = area(cells)
