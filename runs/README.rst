@@ -46,6 +46,12 @@ Records:
 - ``shift_reset_bypass.rst``: the reset bypass mux and the shift-mode reset paths it exposed.
 - ``reset_trees.rst``: reset trees, the test pins in the layout stages and the shift-mode repair.
 - ``first_signoff.rst``: the first whole sign-off and the faults it found.
+- ``gds_fill.rst``: the density fill in the core centre.
+- ``signoff_runs.rst``: the whole sign-off after the fixes, which passed.
+
+``signoff.csv`` is written by ``signoff run signoff/pji_chip.toml --record``
+(the run full4 in ``signoff_runs.rst``); its ``record`` check holds later runs
+to these figures within 2%.
 
 ``pji_chip_placed.png`` and ``pji_chip_placed_paths.rpt`` are written by
 ``make image`` from the current placement, and ``pji_chip_routed.png`` by
