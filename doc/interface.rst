@@ -194,7 +194,7 @@ Register map
 
 Addresses are word addresses. Every register resets to 0 on rst_n unless the
 table says otherwise. Soft resets do not change the register bank. N_ENGINES
-is the number of sequence engines (16).
+is the number of sequence engines (8).
 
 =================  ====================  ========  ===============================================
 address            name                  access    content

@@ -420,7 +420,7 @@ in three-byte pointer units and each slot moves d bytes.
 Sequence engines
 ~~~~~~~~~~~~~~~~
 
-N_ENGINES engines (16; 8 to 24 allowed) run programs from the 256-word sequence
+N_ENGINES engines (8; 8 to 24 allowed) run programs from the 256-word sequence
 table. The engines are shared: each slot selects any engine by number in
 SLOT_CFG.engine, several slots may take one engine, and net movement, spacing
 and the pending command are kept per slot. All 48 slots can therefore run

@@ -41,7 +41,11 @@ about 4,540 cells and 768 registers, the interpreter (``u_interp``) about
 The 16 sequence engines hold 656 registers, 41 each, and share one step unit,
 so they take 656 of the 2,133 cells of ``u_seq`` in that netlist. Eight
 engines would save some 330 cells and 24 would add as many, so
-``N_ENGINES`` cannot bring the design near 32,000 cells. It stays at 16.
+``N_ENGINES`` cannot bring the design near 32,000 cells. It stayed at 16
+until the sizing rule of the specification was applied after RTL freeze: the
+value within 8 to 24 that comes nearest the estimate is the smallest, so
+``N_ENGINES`` is now 8. The planned size is the measured count, about 80,000
+synthesized cells, and nothing was added or removed to move it.
 
 Core width and bands
 --------------------
