@@ -225,6 +225,26 @@ test-latency: $(CHECKS)/latency.f
 	timeout 900 $(call unit_sim,$<,tests/unit/latency_tb.sv,latency_tb,$(CHECKS)/latency_sts12.log,+sts12); \
 		status=$$?; tail -3 $(CHECKS)/latency_sts12.log; [ $$status -eq 0 ]
 
+# counters with their lane gates against a copy with the gates held open, from random traffic; every lane
+# register and output must agree in every cycle
+.PHONY: test-counter-gating test-counter-gating-cases
+COUNTER_GATING_CASES := counter_gating_sts12_only counter_gating_mode_change
+
+$(CHECKS)/counter_gating.f: $(RTL_LIST) FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(CELL_MODELS) $(MEMORY_MODELS); cat $<; } > $@
+
+test-counter-gating: $(CHECKS)/counter_gating.f
+	timeout 900 $(call unit_sim,$<,tests/unit/counter_gating_tb.sv,counter_gating_tb,$(CHECKS)/counter_gating.log,); \
+		status=$$?; tail -6 $(CHECKS)/counter_gating.log; $(call netsim_passed,$(CHECKS)/counter_gating.log,BENCH)
+
+# lane gates opened in STS-48 alone, and without the term for the change of mode, each of which must fail
+test-counter-gating-cases: $(CHECKS)/counter_gating.f
+	@for case in $(COUNTER_GATING_CASES); do \
+		timeout 900 $(call unit_sim,$<,tests/unit/counter_gating_tb.sv tests/cases/$$case.sv,counter_gating_tb,$(CHECKS)/$$case.log,); \
+		$(call netsim_must_fail,$$case,$(CHECKS)/$$case.log,^mismatch at cycle); \
+	done
+
 checks: check-gating check-gating-cases check-xprop check-xprop-cases check-xprop-netlist
 
 # sign-off of constraints and taps on the placed design
