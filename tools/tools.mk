@@ -10,7 +10,8 @@ EQUIV_TOOL := eqcheck
 synthesize = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1
 
 # layout: $(call layout,SCRIPT,LOG); the script takes its files from the environment
-layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+# the repair stages source FLOW_TIMING_AIM after reading their database
+layout = FLOW_TIMING_AIM=tools/timing_aim.tcl $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
 # equivalence of the layout netlist with the RTL, through the synthesized one:
 # $(call equivalence,FILE_LIST,SYNTH_NETLIST,HINTS,LAYOUT_NETLIST,WORK_DIR)
@@ -36,3 +37,7 @@ activity_build = mkdir -p $(4) && printf '`verilator_config\ntracing_off -file "
 # one run of that program, which writes the activity file named by a plusarg of the bench:
 # $(call activity_run,BUILD_DIR,TOP,LOG,PLUSARGS)
 activity_run = $(1)/obj/V$(2) $(4) > $(3) 2>&1
+
+# hand-off views of the final database: $(call layout_views,SCRIPT,LOG); the script sources FLOW_HOOK once the
+# database is read
+layout_views = FLOW_HOOK=tools/plain_timing.tcl $(call layout,$(1),$(2))
