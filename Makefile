@@ -83,7 +83,7 @@ $(BUILD)/place/place.def: $(BUILD)/place/inputs.sha
 place: $(BUILD)/place/place.def
 
 # reset and scan trees, clock trees and repair at the slow and fast corners
-CTS_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/pads.tcl flow/trees.tcl flow/test_pins.tcl flow/cts.tcl
+CTS_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/pads.tcl flow/trees.tcl flow/test_pins.tcl flow/cts.tcl flow/clock_gates.tcl
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/place.def FORCE
 	$(call hash,$< $(CTS_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))

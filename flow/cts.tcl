@@ -6,7 +6,7 @@ source flow/trees.tcl
 set block [ord::get_db_block]
 
 source flow/test_pins.tcl
-set_signoff_aim
+source $::env(FLOW_TIMING_AIM)
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -69,6 +69,8 @@ foreach inst [$block getInsts] {
 set reset_nets [lsort -unique $reset_nets]
 set_net_routing -layers Metal4-Metal5 [lmap net $reset_nets {$net getName}]
 puts "reset nets on Metal4-Metal5: [llength $reset_nets]"
+
+source flow/clock_gates.tcl
 
 # clock trees
 # The Liberty fanout limit of 8 binds the leaves. Skew is bounded so that the port registers stay in step

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_db $::env(FLOW_IN)/cts.odb
 source flow/timing.tcl
-set_signoff_aim
+source $::env(FLOW_TIMING_AIM)
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
