@@ -14,7 +14,7 @@ PLACE_DENSITY ?= 0.6
 RTL_LIST ?= $(BUILD)/files.txt
 
 .PHONY: check-gating check-gating-cases check-xprop check-xprop-netlist check-xprop-cases test-latency checks
-.PHONY: all synth floorplan scan place cts shift-repair route eco final final-checks image-final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
+.PHONY: all synth floorplan scan place cts shift-repair route eco final final-checks check-pending-rows-cases image-final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
 all: place
 
 # a stage reruns only when the content of its inputs changes
@@ -269,7 +269,7 @@ image: $(BUILD)/place/place.def
 		$(BUILD)/place/setup.rpt; } > runs/pji_chip_placed_paths.rpt
 
 # checks of the layout and its netlist
-include mk/netlist.mk mk/layout_checks.mk mk/gds.mk mk/power.mk
+include mk/netlist.mk mk/layout_checks.mk mk/gds.mk mk/power.mk mk/handoff.mk
 
 # picture of the routed layout for the README
 image-final: $(BUILD)/final/pji_chip.def
@@ -285,12 +285,27 @@ FINAL_CHECKS := check-floorplan check-gating check-xprop-netlist check-scan-shif
 FINAL_CHECK_CASES := check-floorplan-cases check-gating-cases check-xprop-cases check-scan-shift-cases \
 	check-bist-netlist-cases check-clocks-cases check-tm2-cases check-power-cases check-sram-enables-cases
 
-final-checks:
-	$(MAKE) -k $(FINAL_CHECKS) $(FINAL_CHECK_CASES) GATING_NETLIST=$(BUILD)/final/pji_chip.v \
-		XPROP_NETLIST=$(BUILD)/final/pji_chip.v CLOCK_DEF=$(BUILD)/final/pji_chip.def \
-		CLOCK_SPEF=$(BUILD)/final/pji_chip.spef NETLIST=$(BUILD)/final/pji_chip.v SPEF=$(BUILD)/final/pji_chip.spef
+FINAL_CHECK_VARS := GATING_NETLIST=$(BUILD)/final/pji_chip.v XPROP_NETLIST=$(BUILD)/final/pji_chip.v \
+	CLOCK_DEF=$(BUILD)/final/pji_chip.def CLOCK_SPEF=$(BUILD)/final/pji_chip.spef NETLIST=$(BUILD)/final/pji_chip.v \
+	SPEF=$(BUILD)/final/pji_chip.spef
+
+# Each own check runs alone, and a miss must stand in signoff/pending under the check's target name.
+final-checks: check-pending-rows-cases
+	@mkdir -p $(BUILD)/final
+	@: > $(BUILD)/final/own_checks.new
+	@for target in $(FINAL_CHECKS) $(FINAL_CHECK_CASES); do \
+		$(MAKE) $$target $(FINAL_CHECK_VARS); echo "$$target $$?" >> $(BUILD)/final/own_checks.new; \
+	done
+	mv $(BUILD)/final/own_checks.new $(BUILD)/final/own_checks.txt
+	python3 scripts/pending_rows.py $(BUILD)/final/own_checks.txt signoff/pending
+
+# a miss without a row, a row on a passing check and an unreadable result, each of which must fail
+check-pending-rows-cases:
+	tests/cases/pending_rows_cases.sh build/checks/pending_rows
 
 signoff: $(BUILD)/final/pji_chip.gds
 	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/full; status=$$?; \
 		$(MAKE) final-checks; checks=$$?; \
-		echo "sign-off exit $$status, own checks exit $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+		$(MAKE) handoff && $(MAKE) handoff-cases; handoff=$$?; \
+		echo "sign-off exit $$status, own checks exit $$checks, hand-off exit $$handoff"; \
+		[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$handoff -eq 0 ]

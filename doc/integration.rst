@@ -1,55 +1,245 @@
 pji_chip integration notes
 ==========================
 
-pji_chip keeps the pinout of the previous analyzer ASIC, so the line card
-routes unchanged. The receive bus and its clock are on the west edge, the
-transmit bus and its clock on the east edge, SPI, core clock and reset on the
-north edge, and the two test pins on the south edge. Pad order is given in the
-specification (floorplan and clocking).
+pji_chip is the pointer-justification and BIP error injector of the
+analyzer's line card. It takes the 32-bit STS-48 receive bus with its
+77.76 MHz clock on the west edge, runs a 115 MHz core from its own clock pad,
+and sends the transmit bus with a forwarded clock on the east edge, at the
+rate of the card's transmit reference. SPI, the core clock and the reset enter
+on the north edge, and the two test pins on the south edge. The pinout is that
+of the previous analyzer ASIC, so the card routes unchanged. The function is
+given in the specification, and the pins and registers in the interface
+document.
 
-Pad ring
+Figures below that come from a layout name their run. They were measured on
+the layout that sign-off passed in its run full4 (README, targets and results)
+and are renewed from the released layout at the release.
+
+Die and bond pads
+-----------------
+
+The die is a rectangle with its origin at the lower left corner. The seal
+ring lies inside the outline, so the GDS bounding box is the die. Every pad
+has its own 70 x 70 um bond pad outside its I/O cell, and the table gives
+the centre of each. Signal pads are 3.3 V I/O cells. Inputs use
+sg13g2_IOPadIn, and tx_data, tx_clk and spi_miso use the 16 mA output cell
+sg13g2_IOPadOut16mA. Pads are numbered along each side in the order of the
+specification (floorplan and clocking), south to north on the west and east
+sides and west to east on the north and south sides.
+
+.. begin generated pad table (make pad-table writes it with scripts/pad_table.py from the final DEF; make handoff checks it)
+
+The die is 1,865.36 um wide and 4,050 um tall. It carries 91 bond pads: 39
+west, 8 north, 42 east, 2 south.
+
+=====  ===  ================  ===================  ======  ======
+side   no.  signal or supply  pad cell             x (um)  y (um)
+=====  ===  ================  ===================  ======  ======
+west   1    rx_data[0]        sg13g2_IOPadIn       105     366
+west   2    rx_data[1]        sg13g2_IOPadIn       105     452
+west   3    rx_data[2]        sg13g2_IOPadIn       105     538
+west   4    rx_data[3]        sg13g2_IOPadIn       105     624
+west   5    rx_data[4]        sg13g2_IOPadIn       105     710
+west   6    rx_data[5]        sg13g2_IOPadIn       105     796
+west   7    rx_data[6]        sg13g2_IOPadIn       105     882
+west   8    VDD               sg13g2_IOPadVdd      105     973
+west   9    VSS               sg13g2_IOPadVss      105     1064
+west   10   rx_data[7]        sg13g2_IOPadIn       105     1155
+west   11   rx_data[8]        sg13g2_IOPadIn       105     1241
+west   12   rx_data[9]        sg13g2_IOPadIn       105     1327
+west   13   rx_data[10]       sg13g2_IOPadIn       105     1413
+west   14   rx_data[11]       sg13g2_IOPadIn       105     1499
+west   15   rx_data[12]       sg13g2_IOPadIn       105     1585
+west   16   rx_data[13]       sg13g2_IOPadIn       105     1671
+west   17   IOVDD             sg13g2_IOPadIOVdd    105     1762
+west   18   rx_data[14]       sg13g2_IOPadIn       105     1853
+west   19   rx_data[15]       sg13g2_IOPadIn       105     1939
+west   20   rx_clk            sg13g2_IOPadIn       105     2025
+west   21   rx_data[16]       sg13g2_IOPadIn       105     2111
+west   22   rx_data[17]       sg13g2_IOPadIn       105     2197
+west   23   IOVSS             sg13g2_IOPadIOVss    105     2288
+west   24   VDD               sg13g2_IOPadVdd      105     2379
+west   25   VSS               sg13g2_IOPadVss      105     2470
+west   26   rx_data[18]       sg13g2_IOPadIn       105     2561
+west   27   rx_data[19]       sg13g2_IOPadIn       105     2647
+west   28   rx_data[20]       sg13g2_IOPadIn       105     2733
+west   29   rx_data[21]       sg13g2_IOPadIn       105     2819
+west   30   rx_data[22]       sg13g2_IOPadIn       105     2905
+west   31   rx_data[23]       sg13g2_IOPadIn       105     2991
+west   32   rx_data[24]       sg13g2_IOPadIn       105     3077
+west   33   rx_data[25]       sg13g2_IOPadIn       105     3163
+west   34   rx_data[26]       sg13g2_IOPadIn       105     3249
+west   35   rx_data[27]       sg13g2_IOPadIn       105     3335
+west   36   rx_data[28]       sg13g2_IOPadIn       105     3421
+west   37   rx_data[29]       sg13g2_IOPadIn       105     3507
+west   38   rx_data[30]       sg13g2_IOPadIn       105     3593
+west   39   rx_data[31]       sg13g2_IOPadIn       105     3679
+north  1    spi_sclk          sg13g2_IOPadIn       423     3945
+north  2    spi_cs_n          sg13g2_IOPadIn       566     3945
+north  3    spi_mosi          sg13g2_IOPadIn       709     3945
+north  4    VDD               sg13g2_IOPadVdd      857     3945
+north  5    core_clk          sg13g2_IOPadIn       1005    3945
+north  6    VSS               sg13g2_IOPadVss      1153    3945
+north  7    spi_miso          sg13g2_IOPadOut16mA  1301    3945
+north  8    rst_n             sg13g2_IOPadIn       1444    3945
+east   1    tx_data[0]        sg13g2_IOPadOut16mA  1760    360
+east   2    tx_data[1]        sg13g2_IOPadOut16mA  1760    440
+east   3    tx_data[2]        sg13g2_IOPadOut16mA  1760    520
+east   4    tx_data[3]        sg13g2_IOPadOut16mA  1760    600
+east   5    tx_data[4]        sg13g2_IOPadOut16mA  1760    680
+east   6    tx_data[5]        sg13g2_IOPadOut16mA  1760    760
+east   7    IOVDD             sg13g2_IOPadIOVdd    1760    845
+east   8    VDD               sg13g2_IOPadVdd      1760    930
+east   9    VSS               sg13g2_IOPadVss      1760    1015
+east   10   IOVSS             sg13g2_IOPadIOVss    1760    1100
+east   11   tx_data[6]        sg13g2_IOPadOut16mA  1760    1185
+east   12   tx_data[7]        sg13g2_IOPadOut16mA  1760    1265
+east   13   tx_data[8]        sg13g2_IOPadOut16mA  1760    1345
+east   14   tx_data[9]        sg13g2_IOPadOut16mA  1760    1425
+east   15   tx_data[10]       sg13g2_IOPadOut16mA  1760    1505
+east   16   tx_data[11]       sg13g2_IOPadOut16mA  1760    1585
+east   17   tx_data[12]       sg13g2_IOPadOut16mA  1760    1665
+east   18   tx_data[13]       sg13g2_IOPadOut16mA  1760    1745
+east   19   tx_data[14]       sg13g2_IOPadOut16mA  1760    1825
+east   20   tx_ref_clk        sg13g2_IOPadIn       1760    1905
+east   21   tx_clk            sg13g2_IOPadOut16mA  1760    1985
+east   22   tx_data[15]       sg13g2_IOPadOut16mA  1760    2065
+east   23   tx_data[16]       sg13g2_IOPadOut16mA  1760    2145
+east   24   tx_data[17]       sg13g2_IOPadOut16mA  1760    2225
+east   25   tx_data[18]       sg13g2_IOPadOut16mA  1760    2305
+east   26   IOVDD             sg13g2_IOPadIOVdd    1760    2390
+east   27   VDD               sg13g2_IOPadVdd      1760    2475
+east   28   VSS               sg13g2_IOPadVss      1760    2560
+east   29   IOVSS             sg13g2_IOPadIOVss    1760    2645
+east   30   tx_data[19]       sg13g2_IOPadOut16mA  1760    2730
+east   31   tx_data[20]       sg13g2_IOPadOut16mA  1760    2810
+east   32   tx_data[21]       sg13g2_IOPadOut16mA  1760    2890
+east   33   tx_data[22]       sg13g2_IOPadOut16mA  1760    2970
+east   34   tx_data[23]       sg13g2_IOPadOut16mA  1760    3050
+east   35   tx_data[24]       sg13g2_IOPadOut16mA  1760    3130
+east   36   tx_data[25]       sg13g2_IOPadOut16mA  1760    3210
+east   37   tx_data[26]       sg13g2_IOPadOut16mA  1760    3290
+east   38   tx_data[27]       sg13g2_IOPadOut16mA  1760    3370
+east   39   tx_data[28]       sg13g2_IOPadOut16mA  1760    3450
+east   40   tx_data[29]       sg13g2_IOPadOut16mA  1760    3530
+east   41   tx_data[30]       sg13g2_IOPadOut16mA  1760    3610
+east   42   tx_data[31]       sg13g2_IOPadOut16mA  1760    3690
+south  1    test_mode         sg13g2_IOPadIn       715     105
+south  2    scan_en           sg13g2_IOPadIn       1150    105
+=====  ===  ================  ===================  ======  ======
+
+.. end generated pad table
+
+Supplies
 --------
 
-The ring has 91 pads: 70 signal pads, five core VDD and five core VSS pads,
-four IOVDD and four IOVSS pads. Every signal pad is a 3.3 V IO cell. The core
-supply is 1.2 V. Two core supply pairs are on the west edge, two on the east
-edge and one on the north edge, none on the south edge. The card must feed
-every supply pad.
+======  ====  ======================  ===================================
+supply  pads  voltage (slow to fast)  use
+======  ====  ======================  ===================================
+VDD     5     1.08, 1.20, 1.32 V      core, SRAMs and the pads' core side
+VSS     5     0 V                     core ground
+IOVDD   3     3.0, 3.3, 3.6 V         pad drivers and receivers
+IOVSS   3     0 V                     pad ground
+======  ====  ======================  ===================================
 
-tx_data, tx_clk and spi_miso use 16 mA output pads, timed into a 10 pF load.
-The card should keep each of these nets below 10 pF. rx_data, rx_clk,
-tx_ref_clk, core_clk, the SPI inputs and rst_n use plain input pads.
+Two VDD and two VSS pads are on the west side, two of each on the east side
+and one of each on the north side. The west side has one IOVDD and one IOVSS
+pad and the east side two of each. No supply pad is on the south side. The
+card must feed every supply pad. Sign-off's IR analysis took all five VDD and
+all five VSS pads as sources.
 
-Clocks at the card
-------------------
+Static IR drop at full-load power is 0.35% on VDD (4.18 mV) and 0.27% on VSS
+(3.3 mV), against the specification's 2% at 1.25 times full-load power, which
+is 1.6% at full-load power. These are sign-off's figures of full4 at the
+typical corner with the 188.9 mW of the full-load workload. They leave out the
+pads' own current, and IOVDD and IOVSS were not analysed.
 
-==========  ==========  ======================================================================
-clock       frequency   source at the card
-==========  ==========  ======================================================================
-core_clk    115 MHz     its own oscillator, asynchronous to both line clocks
-rx_clk      77.76 MHz   forwarded by the line receiver with rx_data
-tx_ref_clk  77.76 MHz   the card's transmit reference
-tx_clk      77.76 MHz   output, tx_ref_clk forwarded with tx_data, same polarity
-==========  ==========  ======================================================================
-
-At the chip's pins rx_data may change only between 1.0 ns and 5.1 ns after a
-rising edge of rx_clk. tx_data is timed against tx_clk at its pin with the
-output delays of the interface document (1.0 ns and 6.4 ns into 10 pF), so
-the receiver of tx_data samples it with tx_clk. rx_clk and tx_ref_clk may differ by up to about 300 ppm before the
-elastic stores slip. core_clk must run whenever either line clock runs, and
-must not exceed 115 MHz.
-
-Reset
+Power
 -----
 
-rst_n must be held low for at least 100 ns, with core_clk running, and
-spi_cs_n must be high while it is low. Line clocks need not run during reset.
-After rst_n rises the chip clears its counter store (STATUS.counter_clear_busy)
-and every slot is in re-acquire. The transmit side sends zeros until the
-receive side has found signal, because LOS holds tx_data at zero.
+The table gives power at the three workloads of the specification, from
+``make check-power`` on the netlist and SPEF of the full4 layout, at the
+typical corner, over 250 us of each testbench run. The pads' figure includes
+switching the 10 pF board load that the constraints put on every output.
 
-SPI bring-up sequence
----------------------
+===========  ==============  ===========  ========  ===========  =====
+workload     standard cells  SRAM macros  pads      cells ratio  limit
+===========  ==============  ===========  ========  ===========  =====
+full load    106.62 mW       8.76 mW      94.70 mW  reference
+idle         11.29 mW        0.00 mW      10.58 mW  10.6%        15%
+STS-12       45.16 mW        2.28 mW      31.73 mW  42.4%        40%
+===========  ==============  ===========  ========  ===========  =====
+
+The ratio is the standard cells' power against theirs at full load. STS-12
+misses its limit (open item). Sign-off's power check of full4 reads 188.9 mW
+for the whole full-load run, 86.6 mW of it in the pads.
+
+Clocks
+------
+
+==========  =========  ======================================================
+clock       frequency  source at the card
+==========  =========  ======================================================
+core_clk    115 MHz    its own oscillator, asynchronous to both line clocks
+rx_clk      77.76 MHz  the line receiver, forwarded with rx_data
+tx_ref_clk  77.76 MHz  the card's transmit reference
+tx_clk      77.76 MHz  output, tx_ref_clk forwarded with tx_data, same polarity
+==========  =========  ======================================================
+
+core_clk must not exceed 115 MHz, and the testbench runs it at that
+frequency. The timing reserves 0.26 ns of setup uncertainty on core_clk,
+0.39 ns on the line clocks and 0.05 ns of hold uncertainty on every clock, so
+the card's clock jitter must stay within these. Inputs, clocks included, were
+timed with 0.5 ns transitions at the pads. rx_clk and tx_ref_clk may differ by
+up to about 300 ppm before the elastic stores slip. core_clk must run whenever
+a line clock runs. In shift mode all three clock pads take the same 20 MHz
+waveform.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - reset
+     - minimum length
+     - clears
+   * - rst_n
+     - 100 ns low; spi_cs_n high throughout
+     - the whole chip, register bank and SPI slave included, then the counter
+       store and the 45 replace-bit words of the replacement store
+   * - CTRL.rx_soft_reset
+     - set and cleared by two SPI writes; held at least 16 core cycles
+     - the receive path in rx_clk and core_clk, every slot to re-acquire
+   * - CTRL.tx_soft_reset
+     - as the receive reset
+     - the transmit path in tx_ref_clk and core_clk, every slot to re-acquire
+   * - change of CTRL.sts12
+     - 16 core cycles, applied by the chip
+     - both paths, as both soft resets
+
+rst_n is asynchronous and may be asserted with the clocks stopped. Each
+clock domain leaves reset on the second edge of its own clock after rst_n
+rises. core_clk must be running when rst_n rises, because the counter clear
+and the replace-bit clear follow on it. A soft reset has ended when STATUS.rx_in_reset or
+STATUS.tx_in_reset reads 0, at the latest 250 ns after the write that clears
+the bit. While the transmit path is in reset tx_data is 0 and tx_clk runs.
+
+SPI access
+----------
+
+The slave works in SPI mode 0, MSB first, at up to 12.5 MHz, with spi_cs_n
+low for each transaction. A transaction opens with a 16-bit header, bit 15
+set for a read, and a 15-bit word address. A write follows with 32-bit words
+to consecutive addresses, and a read with 8 turnaround bits and then 32-bit
+words. spi_miso is driven to 0 while spi_cs_n is high, so it cannot share a
+MISO line with another slave without a gate on the card. The timing
+parameters of the bus are given in the interface document (SPI slave,
+timing).
+
+Bring-up
+~~~~~~~~
 
 1. Read ID (0x0000) and check 0x504A4901.
 2. Write CTRL with rx_soft_reset and tx_soft_reset set and the mode (sts12).
@@ -66,43 +256,163 @@ SPI bring-up sequence
    included.
 10. Set CTRL.inject_en and the run bits of the engines in use.
 
-A change of CTRL.sts12 applies both soft resets for 16 core cycles, and
-every slot re-acquires.
+The transmit side sends zeros until the receive side has found signal,
+because LOS holds tx_data at zero.
+
+Port timing
+-----------
+
+rx_data changes between 1.0 ns and 5.1 ns after each rising edge of rx_clk
+at the pins. tx_data is timed against tx_clk at its pin with 1.0 ns minimum
+and 6.4 ns maximum output delay into 10 pF, so the card's receiver samples it
+with tx_clk. Every output was timed into 10 pF, which the card's nets must not
+exceed. The table gives what the slow and fast timing models of the
+hand-off show at the pins, for each bus and for tx_clk and spi_miso. The
+models carry no on-chip variation, so the constraints' 5% derates come on
+top. Hold figures below zero mean that the data may change before the clock
+edge.
+
+.. begin generated port timing table (make port-timing writes it with scripts/port_timing.py from the slow and fast models; make handoff checks it)
+
+Figures at the pins, read from the models' tables at 0.5 ns input and clock
+transition and 10 pF of board load on each output. The models give minimum
+periods of core_clk 7.63 ns, rx_clk 6.21 ns, tx_ref_clk 6.54 ns at the slow
+corner and core_clk 5.28 ns, rx_clk 2.78 ns, tx_ref_clk 2.93 ns at the fast
+corner.
+
+=============  ======  =====================  ========  ========
+port           corner  figure                 min (ns)  max (ns)
+=============  ======  =====================  ========  ========
+rx_data[31:0]  slow    setup to rx_clk        0.17      2.30
+rx_data[31:0]  slow    hold after rx_clk      -1.79     0.12
+rx_data[31:0]  fast    setup to rx_clk        0.05      1.11
+rx_data[31:0]  fast    hold after rx_clk      -0.88     0.07
+tx_data[31:0]  slow    delay from tx_ref_clk  6.58      7.72
+tx_data[31:0]  slow    change after tx_clk    0.16      1.91
+tx_data[31:0]  fast    delay from tx_ref_clk  2.58      3.32
+tx_data[31:0]  fast    change after tx_clk    -0.19     0.77
+tx_clk         slow    delay from tx_ref_clk  5.82      6.41
+tx_clk         fast    delay from tx_ref_clk  2.55      2.77
+spi_miso       slow    delay from core_clk    7.75      7.97
+spi_miso       fast    delay from core_clk    3.20      3.53
+=============  ======  =====================  ========  ========
+
+.. end generated port timing table
+
+Scan test
+---------
+
+Scan uses eight chains that enter on rx_data[4k] and leave on tx_data[4k]
+(k = 0 to 7). test_mode is held at 1 for the whole test, which forces every
+clock gate on, bypasses the reset synchronizers and selects the chain outputs
+onto tx_data[4k]. scan_en is 1 while the chains shift and 0 for a capture.
+rst_n reaches the registers directly in test mode, so it must stay high
+unless a reset is to be captured. The tester drives core_clk, rx_clk and
+tx_ref_clk with one 20 MHz waveform. Scan ports keep the timing of the line
+buses against the clock of their chain at its pin: inputs change 1.0 to
+5.1 ns after a rising edge, and outputs are timed with 1.0 ns minimum and
+6.4 ns maximum output delay into 10 pF. Chains 1 to 6 enter through a
+register on the falling edge of core_clk, so each takes its input at the
+falling edge after the rising edge at which it changed, and is one stage
+longer than its scan flip-flops.
+
+=====  ===========  ===========  ==========  ======
+chain  scan in      scan out     clock       stages
+=====  ===========  ===========  ==========  ======
+0      rx_data[0]   tx_data[0]   rx_clk      571
+1      rx_data[4]   tx_data[4]   core_clk    2,510
+2      rx_data[8]   tx_data[8]   core_clk    2,510
+3      rx_data[12]  tx_data[12]  core_clk    2,510
+4      rx_data[16]  tx_data[16]  core_clk    2,509
+5      rx_data[20]  tx_data[20]  core_clk    2,510
+6      rx_data[24]  tx_data[24]  core_clk    2,510
+7      rx_data[28]  tx_data[28]  tx_ref_clk  60
+=====  ===========  ===========  ==========  ======
+
+The stages were traced through the netlist of the full4 layout by
+``make check-scan-shift``, which also shifted every chain on that netlist.
+The longest chain takes 2,510 shift cycles, 125.5 us at 20 MHz. The SRAM
+macros are not on the chains and are tested by the memory BIST. No test
+patterns are part of the hand-off.
 
 Memory BIST
 -----------
 
-Before BIST the owners of the selected macros must be stopped (owner table in
-the interface document): both soft resets for the elastic stores,
-tx_soft_reset for the replacement store, capture stopped for the capture
-store, inject_en cleared for the sequence table and counter_enable cleared for
-the counter store. Write BIST_SEL, write CMD.bist_start, poll STATUS.bist_busy
-until 0, then read BIST_RESULT. The length of a run is given in the
-specification (memory BIST). A start with any owner running is refused as a
-whole (STATUS.bist_refused). The receive side keeps framing during BIST of
-the capture store, the sequence table or the counter store.
+The memory BIST runs March C- on the selected macros and is started and read
+over SPI in functional mode.
+
+=====  =============  ===========================================================
+bit m  macro          owner that must be stopped first
+=====  =============  ===========================================================
+0..3   u_es0..u_es3   CTRL.rx_soft_reset and tx_soft_reset set, both paths in reset in STATUS
+4      u_toh_replace  CTRL.tx_soft_reset set, transmit path in reset in STATUS
+5      u_toh_capture  CTRL.capture_continuous 0 and STATUS.capture_busy 0
+6      u_seq_table    CTRL.inject_en 0
+7      u_counters     CTRL.counter_enable 0 and STATUS.counter_clear_busy 0
+=====  =============  ===========================================================
+
+1. Stop the owners of the macros to be tested and wait until STATUS shows it.
+2. Write BIST_SEL (0x000A) with bit m set for each macro.
+3. Write CMD (0x0002) with bist_start (bit 2).
+4. Poll STATUS (0x0003) until bist_busy (bit 7) is 0. If bist_refused (bit 8)
+   is set, an owner was still running and no macro was tested.
+5. Read BIST_RESULT (0x000B). A macro passed when its done bit (7:0) is set
+   and its fail bit (15:8) is clear. Its refused bit (23:16) names an owner
+   that was running.
+
+The selected groups run together. By the specification a run takes about
+5,130 core cycles (45 us) for the elastic stores, the replacement and capture
+stores and the counter store, and 2,570 for the sequence table. In the
+simulation of the full4 netlist (``make check-bist-netlist``) all eight macros
+passed, and bist_busy was 1 for 51.9 us with all of them selected.
 
 BIST leaves the tested macros' contents unspecified. Afterwards software must:
 
 * reload the replace-bit and image words of the replacement store
 * reload the sequence table and restart the engines (run from 0 to 1)
 * clear the counters (CMD.counter_clear) before enabling them
-* rearm or restart capture; the capture store holds no valid image until then
+* rearm or restart capture, since the capture store holds no valid image
+  until then
 * nothing for the elastic stores, since every slot re-acquires when the soft
   resets are cleared
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the final routed layout:
+``make handoff`` builds the views from the final layout into build/handoff
+(``HANDOFF_DIR``), reads each back with the tool that takes it, and checks
+the two generated tables of this document. ``make signoff`` ends with it. The
+folder's MANIFEST names the commit, whether the working tree was clean, and
+the stage and step that wrote each file, with its SHA-256.
 
-=====================  ==================================================================
-view                   content
-=====================  ==================================================================
-GDS                    layout with pad ring, seal ring and fill
-LEF                    abstract of the die with pad pins
-Liberty                timing models of pji_chip at the slow and fast corners
-netlist                scan-inserted Verilog netlist
-SPEF                   extracted parasitics of the final layout
-SDC                    constraints of the func and shift modes
-=====================  ==================================================================
+=====================  ============================================  ==========================================================
+view                   files                                         read back
+=====================  ============================================  ==========================================================
+GDS                    pji_chip.gds                                  KLayout: one top cell pji_chip, bounding box equal to the
+                                                                     die, every bond pad where the DEF places it
+LEF abstract           pji_chip.lef                                  OpenROAD: outline equal to the die, a pin with shapes for
+                                                                     every port, supply pins with shapes, blockages
+Liberty models         pji_chip_slow.lib, pji_chip_typ.lib,          OpenROAD: every port a pin with a timing arc, but the two
+                       pji_chip_fast.lib                             test pins that the SDC holds at 0, each corner's own voltage
+scan-inserted netlist  pji_chip.v                                    OpenROAD: timed with each SPEF and the func SDC
+SPEF                   pji_chip_slow.spef, pji_chip_typ.spef,        OpenROAD: every net with a load annotated at each corner
+                       pji_chip_fast.spef
+SDC                    pji_chip_func.sdc, pji_chip_shift.sdc         OpenROAD: with the netlist, func at each corner and shift at
+                                                                     the slow corner
+=====================  ============================================  ==========================================================
+
+Each Liberty model was written in a session with only its own corner's
+libraries loaded, from the func SDC without set_driving_cell lines, and with
+that corner's SPEF. The SPEF files are the sign-off run's own extraction of
+each corner, on which its timing was read. The SPEF names the bond pads, which the netlist leaves out, so a
+timer reading the two warns about them and skips their capacitance. The
+models give IOVDD the core voltage in their voltage maps, while the pads'
+supply is 3.3 V.
+
+Open items
+----------
+
+The open items of the design, STS-12 power among them, are listed in the
+README (status). The figures of this document were measured on the layout of
+full4, which predates the last RTL change, and are renewed from the released
+layout.

@@ -1,0 +1,200 @@
+set folder $::env(HANDOFF_DIR)
+set corners $::env(HANDOFF_CORNERS)
+set failures 0
+
+proc verdict {ok text} {
+    if {$ok} {
+        puts "pass: $text"
+    } else {
+        puts "FAIL: $text"
+        incr ::failures
+    }
+}
+
+proc finish {} {
+    if {$::failures > 0} {
+        puts "VIEWS FAIL: $::failures checks failed"
+        exit 1
+    }
+    puts "VIEWS PASS"
+    exit 0
+}
+
+set files [list $::env(HANDOFF_DEF) $folder/pji_chip.lef $folder/pji_chip.v $folder/pji_chip_func.sdc]
+foreach corner $corners {
+    lappend files $folder/pji_chip_$corner.lib
+}
+foreach file $files {
+    verdict [file exists $file] "$file is there"
+}
+if {$failures > 0} {
+    finish
+}
+
+# die of the final DEF
+set units ""
+set die {}
+set handle [open $::env(HANDOFF_DEF)]
+while {[gets $handle line] >= 0} {
+    regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units
+    if {[regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> x0 y0 x1 y1]} {
+        set die [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
+        break
+    }
+}
+close $handle
+verdict [expr {[llength $die] == 2}] "die of $::env(HANDOFF_DEF): [join $die { x }] um"
+lassign $die die_width die_height
+
+# ports from the netlist's module header, bit by bit
+set ports {}
+set handle [open $folder/pji_chip.v]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s*)?([\w$]+)\s*;} $line -> direction range high low name]} {
+        if {$range eq ""} {
+            lappend ports $name
+        } else {
+            for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+                lappend ports "$name\[$bit\]"
+            }
+        }
+    } elseif {[regexp {^\s*(wire|endmodule)\y} $line]} {
+        break
+    }
+}
+close $handle
+verdict [expr {[llength $ports] > 0}] "[llength $ports] ports in the netlist's header"
+
+# ports that the SDC holds constant need no arc
+set held {}
+set handle [open $folder/pji_chip_func.sdc]
+while {[gets $handle line] >= 0} {
+    if {![string match *set_case_analysis* $line]} {
+        continue
+    }
+    if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]\s*$} $line -> names]} {
+        lappend held {*}$names
+    } else {
+        verdict 0 "set_case_analysis line read: $line"
+    }
+}
+close $handle
+
+# abstract
+read_lef $::env(HANDOFF_TECH_LEF)
+if {[catch {read_lef $folder/pji_chip.lef} message]} {
+    verdict 0 "read_lef $folder/pji_chip.lef: $message"
+    finish
+}
+set master [[ord::get_db] findMaster pji_chip]
+if {$master eq "NULL"} {
+    verdict 0 "the LEF holds a macro pji_chip"
+    finish
+}
+set lef_units [[ord::get_db_tech] getDbUnitsPerMicron]
+set width [expr {[$master getWidth] / double($lef_units)}]
+set height [expr {[$master getHeight] / double($lef_units)}]
+verdict [expr {[llength $die] == 2 && abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001}] \
+    "LEF outline $width x $height um against the die's $die_width x $die_height um"
+
+set signal_pins {}
+set supply_pins {}
+set empty_pins {}
+foreach mterm [$master getMTerms] {
+    set shapes 0
+    foreach mpin [$mterm getMPins] {
+        incr shapes [llength [$mpin getGeometry]]
+    }
+    if {$shapes == 0} {
+        lappend empty_pins [$mterm getName]
+    }
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        lappend supply_pins "[$mterm getName] ($shapes)"
+    } else {
+        lappend signal_pins [$mterm getName]
+    }
+}
+set missing {}
+foreach port $ports {
+    if {$port ni $signal_pins} {
+        lappend missing $port
+    }
+}
+set extra {}
+foreach pin $signal_pins {
+    if {$pin ni $ports} {
+        lappend extra $pin
+    }
+}
+verdict [expr {[llength $missing] == 0}] "every port is a LEF pin ([llength $signal_pins] signal pins; missing: $missing)"
+verdict [expr {[llength $extra] == 0}] "every signal pin of the LEF is a port (other: $extra)"
+verdict [expr {[llength $empty_pins] == 0}] "every LEF pin has a shape (without: $empty_pins)"
+verdict [expr {[llength $supply_pins] > 0}] "supply pins and their shapes: [join $supply_pins {, }]"
+set blockages [llength [$master getObstructions]]
+verdict [expr {$blockages > 0}] "$blockages blockage shapes in the LEF"
+
+# timing models, each of its own corner
+set periods {}
+foreach corner $corners {
+    set file $folder/pji_chip_$corner.lib
+    if {[catch {read_liberty $file} message]} {
+        verdict 0 "read_liberty $file: $message"
+        continue
+    }
+    set cell [get_lib_cells -quiet pji_chip_$corner/pji_chip]
+    if {$cell eq ""} {
+        verdict 0 "$file holds the cell pji_chip in the library pji_chip_$corner"
+        continue
+    }
+
+    set timed {}
+    foreach arc_set [$cell timing_arc_sets] {
+        foreach end [list [$arc_set from] [$arc_set to]] {
+            if {$end ne "NULL"} {
+                dict set timed [$end name] 1
+            }
+        }
+    }
+    set missing {}
+    set untimed {}
+    foreach port $ports {
+        if {[$cell find_liberty_port $port] eq "NULL"} {
+            lappend missing $port
+        } elseif {![dict exists $timed $port] && $port ni $held} {
+            lappend untimed $port
+        }
+    }
+    verdict [expr {[llength $missing] == 0}] "$corner: every port is a pin of the model (missing: $missing)"
+    verdict [expr {[llength $untimed] == 0}] \
+        "$corner: every port has an arc, but those held by set_case_analysis ($held) (without: $untimed)"
+
+    # the corner's own delays, read from the file
+    set voltage ""
+    set period ""
+    set pin ""
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        regexp {^\s*nom_voltage\s*:\s*([0-9.]+)} $line -> voltage
+        regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin
+        if {$pin eq "core_clk" && [string match *minimum_period* $line]} {
+            while {[gets $handle line] >= 0 && ![regexp {values\s*\(\s*"([0-9.]+)"} $line -> period]} {}
+            break
+        }
+    }
+    close $handle
+    set expected [dict get $::env(HANDOFF_VOLTAGES) $corner]
+    verdict [expr {[string is double -strict $voltage] && abs($voltage - $expected) < 0.001}] \
+        "$corner: nominal voltage $voltage V, the corner's $expected V"
+    verdict [string is double -strict $period] "$corner: core_clk minimum period $period ns"
+    if {[string is double -strict $period]} {
+        lappend periods $period
+    }
+}
+
+# slow, typical and fast in that order
+if {$corners eq {slow typ fast} && [llength $periods] == 3} {
+    lassign $periods slow typical fast
+    verdict [expr {$slow > $typical && $typical > $fast}] "core_clk minimum period falls from slow to fast: $slow, $typical, $fast ns"
+}
+
+finish
