@@ -303,8 +303,11 @@ final-checks: check-pending-rows-cases
 check-pending-rows-cases:
 	tests/cases/pending_rows_cases.sh build/checks/pending_rows
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/final/pji_chip.gds
-	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/full; status=$$?; \
+	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/full $(SIGNOFF_ARGS); status=$$?; \
 		$(MAKE) final-checks; checks=$$?; \
 		$(MAKE) handoff && $(MAKE) handoff-cases; handoff=$$?; \
 		echo "sign-off exit $$status, own checks exit $$checks, hand-off exit $$handoff"; \
