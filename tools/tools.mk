@@ -31,7 +31,7 @@ unit_sim = $(SIM_TOOL) sim +define+FUNCTIONAL -Itb -f $(1) $(2) --top $(3) -nosp
 # left out of the activity, which keeps the run fast
 # $(call activity_build,FILE_LIST,BENCH,TOP,BUILD_DIR,LOG,UNTRACED,SECONDS)
 activity_build = mkdir -p $(4) && printf '`verilator_config\ntracing_off -file "%s"\n' '$(6)' > $(4)/untraced.vlt && \
-	timeout $(7) $(SIM_TOOL) verilate --binary --timing --trace-saif -Wno-fatal +define+FUNCTIONAL -Itb --Mdir $(4)/obj \
+	timeout $(7) $(SIM_TOOL) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal +define+FUNCTIONAL -Itb --Mdir $(4)/obj \
 	-j $(THREADS) $(4)/untraced.vlt -f $(1) $(2) --top-module $(3) > $(5) 2>&1
 
 # one run of that program, which writes the activity file named by a plusarg of the bench:
