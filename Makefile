@@ -245,7 +245,8 @@ test-counter-gating-cases: $(CHECKS)/counter_gating.f
 		$(call netsim_must_fail,$$case,$(CHECKS)/$$case.log,^mismatch at cycle); \
 	done
 
-checks: check-gating check-gating-cases check-xprop check-xprop-cases check-xprop-netlist
+checks: check-gating check-gating-cases check-xprop check-xprop-cases check-xprop-netlist test-counter-gating \
+	test-counter-gating-cases
 
 # sign-off of constraints and taps on the placed design
 early: $(BUILD)/place/place.def
@@ -281,9 +282,10 @@ ci: bench place shift check-floorplan check-floorplan-cases checks early equiv
 
 # the whole sign-off on the final layout, then the project's own checks of it; the verdict is sign-off's
 FINAL_CHECKS := check-floorplan check-gating check-xprop-netlist check-scan-shift check-bist-netlist check-clocks \
-	check-tm2 check-power check-sram-enables
+	check-tm2 check-power check-sram-enables power-report
 FINAL_CHECK_CASES := check-floorplan-cases check-gating-cases check-xprop-cases check-scan-shift-cases \
-	check-bist-netlist-cases check-clocks-cases check-tm2-cases check-power-cases check-sram-enables-cases
+	check-bist-netlist-cases check-clocks-cases check-tm2-cases check-power-cases check-sram-enables-cases \
+	power-report-cases
 
 FINAL_CHECK_VARS := GATING_NETLIST=$(BUILD)/final/pji_chip.v XPROP_NETLIST=$(BUILD)/final/pji_chip.v \
 	CLOCK_DEF=$(BUILD)/final/pji_chip.def CLOCK_SPEF=$(BUILD)/final/pji_chip.spef NETLIST=$(BUILD)/final/pji_chip.v \

@@ -17,7 +17,8 @@ check-clocks: $(CLOCK_DEF)
 		openroad -exit -no_splash -threads $(LAYOUT_CHECK_THREADS) scripts/clock_report.tcl > $(LAYOUT_CHECKS)/clock_report.log 2>&1; \
 		status=$$?; grep -vE '^\[(INFO|WARNING)' $(LAYOUT_CHECKS)/clock_report.log; exit $$status
 
-# no trees, limits tighter than the trees, a clock pad cut off and a missing layout, each of which must fail
+# no trees, limits tighter than the trees, a clock pad, a clock gate or a register cut off and a missing layout,
+# each of which must fail
 check-clocks-cases: $(BUILD)/place/place.def $(CLOCK_DEF)
 	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT) \
 		tests/cases/clock_report_cases.sh $(LAYOUT_CHECKS)/clock_cases $(LAYOUT_CHECK_THREADS) $^ $(FUNC_SDC)

@@ -19,7 +19,7 @@ POWER_STS12_LIMIT ?= 0.40
 # the rest, and the power analysis takes those from the clocks and the driving cells
 POWER_MIN_ANNOTATED ?= 0.99
 
-.PHONY: check-power check-power-cases check-sram-enables check-sram-enables-cases
+.PHONY: check-power check-power-cases check-sram-enables check-sram-enables-cases power-report power-report-cases
 
 # the testbench with the netlist, compiled once for the three runs
 $(POWER_BUILD)/bench/built: THREADS = $(POWER_THREADS)
@@ -46,7 +46,7 @@ $(POWER_BUILD)/%/sim.log: $(POWER_BUILD)/bench/built
 		[ $$status -eq 0 ] && grep -q '^POWER WINDOW' $@.new && ! grep -q '^POWER FAIL' $@.new && test -s $(@D)/activity.saif
 	mv $@.new $@
 
-# standard-cell power of one run at the typical corner
+# standard-cell power of one run at the typical corner, in all and by instance
 $(POWER_BUILD)/analysis.sha: FORCE
 	$(call hash,$(SPEF) $(POWER_SDC) scripts/workload_power.tcl,SPEF=$(SPEF) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED))
 
@@ -57,13 +57,22 @@ $(POWER_BUILD)/%/figures.txt: $(POWER_BUILD)/%/sim.log $(POWER_BUILD)/analysis.s
 		POWER_SCOPE=power_tb/bench/dut POWER_OUT=$(@D) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
 		POWER_WINDOW_FROM_NS=$$1 POWER_WINDOW_TO_NS=$$2 \
 		sta -no_splash -threads $(POWER_THREADS) -exit scripts/workload_power.tcl > $(@D)/power.log 2>&1; \
-		status=$$?; grep -E '^(standard cells|POWER)' $(@D)/power.log; [ $$status -eq 0 ] && test -s $@
+		status=$$?; grep -E '^(standard cells|POWER)' $(@D)/power.log; [ $$status -eq 0 ] && test -s $@ && test -s $(@D)/instances.txt
 
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)
 	tclsh scripts/power_ratio.tcl $(POWER_BUILD) $(POWER_IDLE_LIMIT) $(POWER_STS12_LIMIT)
 
 check-sram-enables: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/sim.log)
 	python3 scripts/sram_enables.py $(NETLIST) $(foreach run,$(POWER_RUNS),--$(run) $(POWER_BUILD)/$(run)/sim.log)
+
+# standard-cell power by unit and kind and by clock net, one table a run and the three side by side
+power-report: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)
+	tclsh scripts/power_report.tcl $(POWER_BUILD) $(NETLIST) $(or $(SPEF),none)
+
+# a run, its cells or the SPEF missing, lines that can't be read, cells that differ between the runs, a clock net
+# rooted at a logic cell, cells that don't sum to the figures and a clock port without its pad, each of which must fail
+power-report-cases: power-report
+	tests/cases/power_report_cases.sh $(POWER_BUILD)/report_cases $(POWER_BUILD) $(NETLIST) $(or $(SPEF),none)
 
 # a limit set too tight, an activity file that names only the ports and a missing one, each of which must fail
 check-power-cases: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)

@@ -59,17 +59,18 @@ proc output_nets {inst} {
     return $nets
 }
 
-# the clock network from a pad's output: sinks by kind, each with the parity of the inverters ahead of it
+# the clock network from a pad's output: sinks by kind, each with the parity of the inverters ahead of it and
+# its root, the clock gate whose output drives it or "" on the free-running part
 proc walk_clock {start} {
     set tree [dict create registers {} gates {} memories {} pads {} others {} buffers 0 inverters 0]
     set first [get_nets -quiet -of_objects $start]
     if {$first in {"" NULL}} {
         return $tree
     }
-    set stack [list [list $first 0]]
+    set stack [list [list $first 0 ""]]
     set seen {}
     while {[llength $stack]} {
-        lassign [lindex $stack end] net parity
+        lassign [lindex $stack end] net parity root
         set stack [lrange $stack 0 end-1]
         set name [get_full_name $net]
         if {[dict exists $seen $name]} continue
@@ -80,28 +81,28 @@ proc walk_clock {start} {
             set master [[sta::sta_to_db_inst $inst] getMaster]
             set library_cell [get_lib_cells -quiet -of_objects $inst]
             if {[$master isBlock]} {
-                dict lappend tree memories [list $pin $parity]
+                dict lappend tree memories [list $pin $parity $root]
             } elseif {[$master isPad]} {
-                dict lappend tree pads [list $pin $parity]
+                dict lappend tree pads [list $pin $parity $root]
             } elseif {$library_cell ne "" && [$library_cell is_buffer]} {
                 dict incr tree buffers
                 foreach next [output_nets $inst] {
-                    lappend stack [list $next $parity]
+                    lappend stack [list $next $parity $root]
                 }
             } elseif {$library_cell ne "" && [$library_cell is_inverter]} {
                 dict incr tree inverters
                 foreach next [output_nets $inst] {
-                    lappend stack [list $next [expr {!$parity}]]
+                    lappend stack [list $next [expr {!$parity}] $root]
                 }
             } elseif {[get_property $pin is_register_clock]} {
-                dict lappend tree registers [list $pin $parity]
+                dict lappend tree registers [list $pin $parity $root]
             } elseif {[get_property $inst ref_name] in $::gate_cells} {
-                dict lappend tree gates [list $pin $parity]
+                dict lappend tree gates [list $pin $parity $root]
                 foreach next [output_nets $inst] {
-                    lappend stack [list $next $parity]
+                    lappend stack [list $next $parity [get_full_name $inst]]
                 }
             } else {
-                dict lappend tree others [list $pin $parity]
+                dict lappend tree others [list $pin $parity $root]
             }
         }
     }
@@ -161,12 +162,23 @@ proc register_clock_pin {inst} {
 # trees, sinks and insertion delay per clock
 puts "late arrivals at the slow corner with the constraints' derates, in ns from the clock's edge at its port"
 array set arrivals {}
+set traced_registers {}
+set traced_gates {}
 foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} continue
     set name [get_name $clock]
     set port [get_full_name [lindex [get_property $clock sources] 0]]
     set start [pad_pin [port_pad $port] p2c]
     set tree [walk_clock $start]
+    lappend clock_names $name
+    set trees($name) $tree
+    set tree_start($name) $start
+    foreach item [dict get $tree registers] {
+        dict set traced_registers [get_full_name [lindex $item 0]] 1
+    }
+    foreach item [dict get $tree gates] {
+        dict set traced_gates [get_full_name [get_cells -of_objects [lindex $item 0]]] 1
+    }
 
     set registers [dict get $tree registers]
     set gates [dict get $tree gates]
@@ -220,11 +232,105 @@ foreach clock [all_clocks] {
         $name $least $most $mean [lindex $ranked 0 1] [lindex $ranked end 1]]
     foreach {kind items} [list "clock-gate" $gates "SRAM" $memories] {
         if {[llength $items] == 0} continue
-        lassign [spread [lmap item $items {insertion {*}$item $clock}]] low high
+        lassign [spread [lmap item $items {insertion [lindex $item 0] [lindex $item 1] $clock}]] low high
         puts [format "%s: insertion at %s clock pins %.3f to %.3f" $name $kind $low $high]
     }
     verdict [expr {$skew <= $skew_limit}] [format "%s register skew %.3f ns, at most %.3f" $name $skew $skew_limit]
 }
+
+proc print_table {header rows} {
+    set widths [lmap column $header {string length $column}]
+    foreach row $rows {
+        set widths [lmap width $widths value $row {expr {max($width, [string length $value])}}]
+    }
+    foreach row [linsert $rows 0 $header] {
+        set cells {}
+        foreach width $widths value $row {
+            if {[string is double -strict $value]} {
+                lappend cells [format "%*s" $width $value]
+            } else {
+                lappend cells [format "%-*s" $width $value]
+            }
+        }
+        puts [string trimright [join $cells "  "]]
+    }
+}
+
+proc subtree_order {parents root} {
+    set order [list $root]
+    foreach gate [lsort -dictionary [dict keys $parents]] {
+        if {$gate ne "" && [dict get $parents $gate] eq $root} {
+            lappend order {*}[subtree_order $parents $gate]
+        }
+    }
+    return $order
+}
+
+# insertion and skew per gated subtree, of the registers on each clock gate's own nets and of those on the
+# free-running part of each clock, with the arrival at the gate's clock pin or the pad's output
+puts "insertion and skew per gated subtree, without the subtrees of the gates below it"
+set rows {}
+foreach name $clock_names {
+    set tree $trees($name)
+    set clock [get_clocks $name]
+    set parents [dict create "" -]
+    set root_arrivals [dict create "" [get_property $tree_start($name) arrival_max_rise]]
+    foreach item [dict get $tree gates] {
+        lassign $item pin parity root
+        set gate [get_full_name [get_cells -of_objects $pin]]
+        dict set parents $gate $root
+        dict set root_arrivals $gate [insertion $pin $parity $clock]
+    }
+    set edges [dict create]
+    foreach item [dict get $tree registers] {
+        lassign $item pin parity root
+        set register [get_full_name [get_cells -of_objects $pin]]
+        dict lappend edges [list $root [expr {$parity ? "fall" : "rise"}]] \
+            [expr {[info exists arrivals($register)] ? $arrivals($register) : [insertion $pin $parity $clock]}]
+    }
+    foreach root [subtree_order $parents ""] {
+        set parent [dict get $parents $root]
+        foreach edge {rise fall} {
+            set key [list $root $edge]
+            set row [list $name [expr {$root eq "" ? "free-running" : $root}] [expr {$parent eq "" ? "free-running" : $parent}] \
+                [format %.3f [dict get $root_arrivals $root]] $edge]
+            if {[dict exists $edges $key]} {
+                set values [dict get $edges $key]
+                lassign [spread $values] least most mean skew
+                lappend rows [list {*}$row [llength $values] [format %.3f $least] [format %.3f $most] [format %.3f $mean] \
+                    [format %.3f $skew]]
+            } elseif {$edge eq "rise"} {
+                lappend rows [list {*}$row 0 - - - -]
+            }
+        }
+    }
+}
+print_table {clock subtree parent "root pin" edge registers min max mean skew} $rows
+
+# every clock gate and every register clock pin on a tree from a clock pad
+set stray {}
+set count 0
+foreach cell $gate_cells {
+    foreach inst [get_cells -quiet -filter "ref_name == $cell" *] {
+        incr count
+        if {![dict exists $traced_gates [get_full_name $inst]]} {
+            lappend stray [get_full_name $inst]
+        }
+    }
+}
+verdict [expr {[llength $stray] == 0 && $count > 0}] [format "%d of %d clock gates on a clock tree%s" \
+    [expr {$count - [llength $stray]}] $count [expr {[llength $stray] ? ", not [join [lrange $stray 0 3] {, }]" : ""}]]
+set stray {}
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    incr count
+    if {![dict exists $traced_registers [get_full_name $pin]]} {
+        lappend stray [get_full_name $pin]
+    }
+}
+verdict [expr {[llength $stray] == 0 && $count > 0}] [format "%d of %d register clock pins on a clock tree%s" \
+    [expr {$count - [llength $stray]}] $count [expr {[llength $stray] ? ", not [join [lrange $stray 0 3] {, }]" : ""}]]
 
 # port registers against their clock pads
 # Only the functional data pin D of the kit's scan flops is a port register's input here. The chains also

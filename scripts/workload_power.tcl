@@ -10,7 +10,7 @@ set minimum_annotated $::env(POWER_MIN_ANNOTATED)
 set window_from_ns $::env(POWER_WINDOW_FROM_NS)
 set window_to_ns $::env(POWER_WINDOW_TO_NS)
 
-foreach file [list $netlist $activity $::env(POWER_SDC)] {
+foreach file [list $netlist $activity $::env(POWER_SDC) {*}$::env(POWER_SPEF)] {
     if {![file readable $file]} {
         puts "POWER FAIL: $file is missing"
         exit 1
@@ -155,6 +155,92 @@ if {$share < $minimum_annotated} {
         [expr {100.0 * $minimum_annotated}]]
     exit 1
 }
+
+# cell kinds, as the standard-cell Liberty marks them
+set standard_cells {}
+set gate_cells {}
+set register_cells {}
+set stream [open $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+        dict set standard_cells $cell 1
+    } elseif {[string match *clock_gating_integrated_cell* $line]} {
+        dict set gate_cells $cell 1
+    } elseif {[regexp {^\s*(ff|latch)\s*\(} $line]} {
+        dict set register_cells $cell 1
+    }
+}
+close $stream
+
+# clock nets from each clock pad, named after the pad or the clock gate that drives them
+proc output_nets {cell} {
+    set nets {}
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] eq "output"} {
+            lappend nets {*}[get_nets -quiet -of_objects $pin]
+        }
+    }
+    return $nets
+}
+
+set stack {}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} continue
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    set pads [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == input"]]
+    if {[llength $pads] != 1} {
+        puts "POWER FAIL: no pad on the clock port $port"
+        exit 1
+    }
+    lappend stack [list [get_nets -of_objects [get_pins [get_full_name $pads]/p2c]] [get_full_name $pads]]
+}
+array set tree {}
+array set clock_root {}
+set seen {}
+while {[llength $stack]} {
+    lassign [lindex $stack end] net root
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        set library_cell [get_lib_cells -quiet -of_objects $cell]
+        set clock_root($name) $root
+        if {[dict exists $gate_cells [get_property $cell ref_name]]} {
+            foreach next [output_nets $cell] {
+                lappend stack [list $next $name]
+            }
+        } elseif {$library_cell ne "" && ([$library_cell is_buffer] || [$library_cell is_inverter])} {
+            set tree($name) 1
+            foreach next [output_nets $cell] {
+                lappend stack [list $next $root]
+            }
+        }
+    }
+}
+
+# power of every standard cell, with its kind and the clock net at its clock input
+set stream [open $out/instances.txt.new w]
+foreach cell [get_cells *] {
+    set reference [get_property $cell ref_name]
+    if {![dict exists $standard_cells $reference]} continue
+    set name [get_full_name $cell]
+    if {[dict exists $gate_cells $reference]} {
+        set kind gate
+    } elseif {[info exists tree($name)]} {
+        set kind tree
+    } elseif {[dict exists $register_cells $reference]} {
+        set kind flop
+    } else {
+        set kind logic
+    }
+    set root [expr {[info exists clock_root($name)] ? $clock_root($name) : "-"}]
+    puts $stream [format "%s %s %s %s %.6e %.6e %.6e %.6e" $name $reference $kind $root \
+        {*}[sta::instance_power $cell [sta::cmd_scene]]]
+}
+close $stream
+file rename -force $out/instances.txt.new $out/instances.txt
 
 # figures for the ratios, written only when the activity held
 set figures [open $out/figures.txt.new w]

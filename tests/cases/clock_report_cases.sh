@@ -1,6 +1,6 @@
 #!/bin/bash
 # the clock check must fail on a layout without clock trees, on limits tighter than the trees, on a clock
-# whose pad reaches nothing and on a layout that is not there;
+# whose pad reaches nothing, on a clock gate or a register cut from its tree and on a layout that is not there;
 # arguments: the log folder, the thread count, the placed DEF, the DEF after clock-tree synthesis, the SDC,
 # with CLOCK_SKEW_LIMIT and PORT_SKEW_LIMIT in the environment
 set -uo pipefail
@@ -38,6 +38,13 @@ expect_failure tight_port_skew "$trees" "^FAIL: rx_data register skew" PORT_SKEW
 # the rx_clk pad cut from its tree
 sed 's/ ( pad_rx_clk p2c )//' "$trees" > "$folder/cut_rx_clk.def"
 expect_failure cut_rx_clk "$folder/cut_rx_clk.def" "^FAIL: rx_clk has sinks"
+
+# a clock gate and a register whose clock pins were left off their nets
+sed 's/ ( u_core\.u_cg_cap\.u_cell CLK )//' "$trees" > "$folder/cut_gate.def"
+expect_failure cut_gate "$folder/cut_gate.def" "^FAIL: [0-9]* of [0-9]* clock gates on a clock tree, not u_core.u_cg_cap.u_cell"
+sed 's/ ( u_core\.u_los_detect\.los\$_DFFE_PN0P_ CLK )//' "$trees" > "$folder/cut_register.def"
+expect_failure cut_register "$folder/cut_register.def" \
+    "^FAIL: [0-9]* of [0-9]* register clock pins on a clock tree, not u_core.u_los_detect.los\$_DFFE_PN0P_/CLK"
 
 expect_failure missing "$folder/missing.def" "missing.def does not exist"
 
