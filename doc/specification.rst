@@ -15,8 +15,8 @@ asynchronous FIFO on the east edge at the card's 77.76 MHz reference. An SPI
 slave gives access to the registers, the stores and the counters. The same
 pins carry the card's STM-4 port as STS-12, one byte a cycle on lane 0.
 
-The chip is one flat level, pji_chip, with a 91-pad ring, about 32,000 placed
-standard cells and eight SRAM macros in IHP SG13G2. The ports, the register
+The chip is one flat level, pji_chip, with a 91-pad ring, about 80,000
+synthesized standard cells and eight SRAM macros in IHP SG13G2. The ports, the register
 map and the store layouts are given in the interface document.
 
 Frame format and numbering
@@ -713,6 +713,12 @@ condition.
    * - u_cg_tx_lane[L]
      - under u_cg_tx, transmit part of lane L and port B of its store
      - lane active, or BIST on its elastic store
+   * - u_cg_pt_bank[b]
+     - under u_cg_tx, pass-through bank b of tx_toh
+     - a pass-through byte written into bank b
+   * - u_cg_replace_bits
+     - under u_cg_tx, replace bits of the current row in tx_toh
+     - a replace-bit word loaded from the replacement store
    * - u_cg_eng
      - engine scheduler and the sequence table
      - inject_en, an engine pass or SPI access in progress, or BIST on the table
@@ -723,6 +729,10 @@ condition.
      - counter updater, event buffers and both ports of the counter store
      - events pending, a clear or SPI read in progress, BIST on the store, or
        counter_enable while u_cg_rx or u_cg_tx is enabled
+   * - g_lane[L].u_cg_events
+     - under u_cg_cnt, event buffer of lane L
+     - STS-48, or an event, a pending entry, a candidate or an offer of lane
+       L, or a candidate index other than 0
    * - u_cg_cap
      - capture write path, edges a subset of u_cg_rx
      - u_cg_rx enabled and a capture writing
@@ -742,13 +752,24 @@ condition.
      - tx_ref_clk FIFO read side and output registers, bits 31:8
      - STS-48, synchronized into tx_ref_clk
 
+The gates inside tx_toh and the counters open only in cycles in which a
+register behind them can change, and every register keeps its own load
+condition, so they change no behaviour. In STS-12 they stop the event buffers
+of lanes 1 to 3, and that of lane 0 between its events.
+
 Lanes 1 to 3 are inactive in STS-12, and the framer then searches its 8 lane 0
 offsets only. Pipeline valid bits are cleared whenever a root or lane gate
 opens, by a restart pulse at the first edge of the reopened clock. Signals
 that leave a gated clock towards other logic are made from toggles, so that
-they cannot stick while that clock is stopped. Register enables below these gates are gated by synthesis. At least 90%
-of flip-flops must be behind a gate. The root gates see the earliest clock, so
-their enables are registered at the gate from the same early tap.
+they cannot stick while that clock is stopped. Synthesis is set to turn
+register enables of four bits or more into further gates, but it finds none
+here, because it takes every candidate enable for late or untimed. At least
+90% of flip-flops must be behind a gate.
+
+The root gates see the earliest clock, so each one is placed on a core_clk
+trunk with the registers that make its enable beside it, and its lane, upper
+or engine gates beside it too (Clock distribution). Every gated tree then
+starts on the trunk, and a stopped gate keeps its whole tree still.
 
 SRAM enables are asserted only for valid bytes of active lanes. At idle no
 SRAM is enabled except port B of the counter store for SPI reads, and in
@@ -799,9 +820,10 @@ north   8      spi_sclk, spi_cs_n, spi_mosi, VDD, core_clk, VSS, spi_miso, rst_n
 south   2      test_mode, scan_en
 ======  =====  ==========================================================================================
 
-The east row of 42 pads sets the height. 42 x 80 um = 3,360 um between the
-corners, plus 2 x 320 um, gives a die 4,000 um tall. A 30 um margin on each
-side holds the core ring, so the core is 4,000 - 2 x 350 = 3,300 um tall.
+The east row of 42 pads sets the height. With the gaps that the supply pads
+need, the row is 3,410 um long, so the die is 3,410 + 2 x 320 = 4,050 um
+tall. A 35 um margin on each side holds the core ring, so the core is
+4,050 - 2 x 355 = 3,340 um tall, 3,337.74 um in whole rows of 3.78 um.
 
 Core width is (cell area + macro area) / 0.52 / core height, fixed at RTL
 freeze from the synthesized cell area. The macros from the kit's LEF views
@@ -817,11 +839,23 @@ RM_IHPSG13_2P_256x32_c2_bm_bist           1      702.83 x 136.97       96,267
 total                                     8                            659,121
 ========================================  =====  ====================  =============
 
-At the planned 32,000 cells and about 21 um2 a cell (672,000 um2, an estimate
-until the first synthesis) the core is 1,331,121 / 0.52 / 3,300 = 776 um
-wide, so the core is 4.3 times as tall as wide. The die is 776 + 2 x 350 =
-1,476 um wide, 2.7 times as tall as wide, and the north row's 8 pads use 640
-of its 836 um between corners.
+The planned size is the measured one. At RTL freeze the netlist held 80,570
+cells and about 1,346,000 um2 of standard cells, so the core width was fixed
+at (1,346,000 + 659,121) / 0.52 / 3,337.74 = 1,155.36 um on the 0.48 um site
+grid. The die is 1,155.36 + 2 x 355 = 1,865.36 um wide and
+1,865.36 x 4,050 um = 7.55 mm2, an outline that the limits hold as a goal.
+With eight sequence engines the netlist has 1,308,705 um2 of cells, so the
+same core starts at 51.0% utilization. The north row's 8 pads use 640 of its
+1,225 um between corners.
+
+The requirements describe a die about four times as tall as it is wide. The
+pad rows fix the height at 4,050 um, so that aspect needs a die 1,012 um wide
+and a core of 302 um. The counter store alone is 702.83 um wide and needs
+742.83 um with its halos, so no core that holds these macros is narrower and
+the die can be at most 4,050 / (742.83 + 710) = 2.79 times as tall as wide.
+At the first estimate of 32,000 cells (672,000 um2 at about 21 um2 a cell)
+the core would have been 776 um wide and the die 2.7 times as tall. At the
+measured size the core is 2.89 times as tall as wide and the die 2.17 times.
 
 Macro bands and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -905,8 +939,13 @@ layout with the workload's power.
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-core_clk enters at the north pad and runs down trunks in the side channels to
-every band, with the root gates next to the trunk. rx_clk and tx_ref_clk have
+core_clk enters at the north pad and runs down two trunks, one in the middle
+of each channel beside the macro column, to every band. Each root gate stands
+on the trunk nearer the registers below it, at the height of their centre,
+with the registers that make its enable beside it, and with its lane, upper
+or engine gates beside it too, so that every gated tree is built below its
+gate and starts on the trunk. The gates inside units (pass-through banks,
+replace bits, counter event buffers) stand next to their registers. rx_clk and tx_ref_clk have
 small local trees at mid-height beside their pads. The receive capture
 registers sit together beside rx_clk, so that the tree's insertion stays
 below the 1.0 ns minimum input delay less the hold uncertainty. tx_clk is
@@ -917,3 +956,25 @@ forwarded clock (about 4.3 ns into 10 pF at the slow corner) cancel.
 The 16 mA output pads have Liberty limits of 2.1 pF and 1.2 ns, below any
 board load, while their tables reach 15 pF. Their outside pins are therefore
 held to the constraints' limits, and the 10 pF load is applied to every output.
+
+Skew budget
+~~~~~~~~~~~
+
+Setup has room at the slow corner, so the limit on skew comes from hold at
+the fast corner. Two registers joined without logic, as in shift registers
+and scan hops, hold without a delay cell while the capture clock is late by
+less than the launch register's clock-to-output, plus the capture register's
+negative hold time, less the hold uncertainty. At the fast corner the scan
+flop (sg13g2_sdfrbpq) has a clock-to-output of 0.131 ns on the shortest such
+path of the layout and a hold time down to -0.095 ns at small slews, and the
+constraints take 0.05 ns of hold uncertainty, so these paths allow
+0.131 + 0.095 - 0.05 = 0.176 ns of skew at the fast corner. The SRAM address
+and data inputs need 0.37 to 0.64 ns of hold at the fast corner, more than
+any register's clock-to-output, so they get delay cells whatever the skew,
+and the repair sizes those with 0.1 ns in hand. The tree's delays at the fast
+corner are 0.45 of those at the slow corner (core_clk insertion 1.14 against
+2.54 ns on the layout with root gates on the trunks), so the skew between
+core_clk registers at the slow corner must stay within 0.176 / 0.45 =
+0.39 ns. The clock report of the final layout holds it to that, with extracted
+wires, and gives the insertion and skew of every gated subtree. The six
+falling-edge scan retiming registers are reported apart.

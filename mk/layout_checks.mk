@@ -8,7 +8,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # clock insertion and skew; the final layout comes with its SPEF
 CLOCK_DEF ?= $(BUILD)/cts/cts.def
 CLOCK_SPEF ?=
-CLOCK_SKEW_LIMIT ?= 0.35
+CLOCK_SKEW_LIMIT ?= 0.39
 PORT_SKEW_LIMIT ?= 0.25
 
 check-clocks: $(CLOCK_DEF)
