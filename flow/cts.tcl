@@ -74,9 +74,10 @@ source flow/clock_gates.tcl
 
 # clock trees
 # The Liberty fanout limit of 8 binds the leaves. Skew is bounded so that the port registers stay in step
-# with their pads.
+# with their pads, and tightly enough that core_clk keeps within its 0.39 ns once routed: a bound of 0.2 ns
+# ended at 0.44 ns on extracted wires, 0.1 ns at 0.31 ns.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1
 set_propagated_clock [all_clocks]
 
 # forwarded transmit clock
