@@ -28,6 +28,13 @@ cb33b39                final           -0.03   -0.04     -0.09    0         0   
 3ad4afb                global route    -0.14   -5.25     +0.10    0 (2)     n/a   n/a
 3ad4afb                ECO             -0.10   -1.40     +0.09    0         0     n/a
 3ad4afb                final           +0.01   0         -0.14    0         0     2,462,464 (1)
+n8 (6626445)           placement       +0.78   0         -0.58    0.100     none  2,240,587 (1)
+n8                     clock tree      -0.24   -5.11     +0.10    n/a       n/a   2,375,515 (1)
+n8                     global route    -0.59   -30.73    +0.07    0         n/a   n/a
+n8                     final           +0.15   0         -0.09    0         0     2,417,616 (1)
+sk (83c59b4)           clock tree      -0.29   -11.94    +0.09    n/a       n/a   2,391,837 (1)
+sk                     global route    -0.38   -14.69    +0.10    0         n/a   n/a
+sk                     final           +0.00   0         +0.13    0         0     2,451,910 (1)
 =====================  ==============  ======  ========  =======  ========  ====  ===========
 
 (1) Design area with the macros, as ``report_design_area`` gives it (63% and
@@ -48,6 +55,8 @@ Records:
 - ``first_signoff.rst``: the first whole sign-off and the faults it found.
 - ``gds_fill.rst``: the density fill in the core centre.
 - ``signoff_runs.rst``: the whole sign-off after the fixes, which passed.
+- ``clock_gating_closure.rst``: STS-12 power and core_clk skew, with the power
+  by clock net before and after.
 
 ``signoff.csv`` is written by ``signoff run signoff/pji_chip.toml --record``
 (the run full4 in ``signoff_runs.rst``); its ``record`` check holds later runs
