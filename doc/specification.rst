@@ -128,7 +128,11 @@ rx_data is captured by a register beside the rx_clk pad and written into a
 16-word flip-flop FIFO with Gray pointers and two-flop synchronizers. The core
 reads one word whenever the FIFO is not empty. Because the core reads faster
 than the line writes, the FIFO never fills while core_clk runs. The write side
-writes only while both sides are out of reset.
+writes only while both sides are out of reset. In STS-48 it also waits until
+bits 31:8 have been captured once, on the first edge of their gated clock,
+whose enable reaches the rx_clk domain two edges after the receive reset, so
+that no word carries stale upper bytes. The words that arrive meanwhile are
+not written.
 
 Framing
 ~~~~~~~
