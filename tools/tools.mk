@@ -41,3 +41,6 @@ activity_run = $(1)/obj/V$(2) $(4) > $(3) 2>&1
 # hand-off views of the final database: $(call layout_views,SCRIPT,LOG); the script sources FLOW_HOOK once the
 # database is read
 layout_views = FLOW_HOOK=tools/plain_timing.tcl $(call layout,$(1),$(2))
+
+# a netlist run from a random state of every flip-flop, drawn from SEED: $(call random_start,SEED)
+random_start = --two-state=random:$(1) --two-state-module pji_chip
