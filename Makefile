@@ -199,20 +199,33 @@ $(CHECKS)/xprop_netlist.f: $(XPROP_NETLIST) FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $< $(CELL_MODELS) $(MEMORY_MODELS) > $@
 
+# random words on the receive bus, and all zeros (loss of signal)
 check-xprop: $(CHECKS)/xprop_rtl.f
 	$(call xprop,$<,$(CHECKS)/xprop_rtl.log,); status=$$?; grep -E 'XPROP|unknown|expected' $(CHECKS)/xprop_rtl.log; \
 		[ $$status -eq 0 ] && grep -q '^XPROP PASS' $(CHECKS)/xprop_rtl.log
+	$(call xprop,$<,$(CHECKS)/xprop_rtl_zeros.log,+rx_zeros); status=$$?; grep -E 'XPROP|unknown|expected' $(CHECKS)/xprop_rtl_zeros.log; \
+		[ $$status -eq 0 ] && grep -q '^XPROP PASS' $(CHECKS)/xprop_rtl_zeros.log
 
+# with zeros on the receive bus a word with unknown bits keeps the LOS count, and what depends on LOS, unknown
 check-xprop-netlist: $(CHECKS)/xprop_netlist.f
 	$(call xprop,$<,$(CHECKS)/xprop_netlist.log,); status=$$?; grep -E 'XPROP|unknown|expected' $(CHECKS)/xprop_netlist.log; \
 		[ $$status -eq 0 ] && grep -q '^XPROP PASS' $(CHECKS)/xprop_netlist.log
+	$(call xprop,$<,$(CHECKS)/xprop_netlist_zeros.log,+rx_zeros); status=$$?; \
+		grep -m12 -E 'XPROP|unknown|expected' $(CHECKS)/xprop_netlist_zeros.log; \
+		[ $$status -eq 0 ] && grep -q '^XPROP PASS' $(CHECKS)/xprop_netlist_zeros.log
 
-# without reset the outputs must be reported unknown
+# without reset the outputs must be reported unknown, and a LOS flip-flop left out of reset must show
+# as an unknown STATUS bit
 check-xprop-cases: $(CHECKS)/xprop_rtl.f
 	$(call xprop,$<,$(CHECKS)/xprop_skip_reset.log,+skip_reset); status=$$?; \
 		grep -m3 'port unknown' $(CHECKS)/xprop_skip_reset.log; grep 'XPROP FAIL' $(CHECKS)/xprop_skip_reset.log; \
 		[ $$status -ne 0 ] && grep -q 'XPROP FAIL: [0-9]* checks failed' $(CHECKS)/xprop_skip_reset.log && \
 		grep -q 'port unknown' $(CHECKS)/xprop_skip_reset.log
+	tests/cases/apply_fault.sh tests/cases/fault_los_no_reset.sed $< $(CHECKS)/xprop_los_no_reset
+	$(call xprop,$(CHECKS)/xprop_los_no_reset/files.f,$(CHECKS)/xprop_los_no_reset/xprop.log,); status=$$?; \
+		grep -m3 'register unknown: 0003' $(CHECKS)/xprop_los_no_reset/xprop.log; \
+		[ $$status -ne 0 ] && grep -q 'XPROP FAIL: [0-9]* checks failed' $(CHECKS)/xprop_los_no_reset/xprop.log && \
+		grep -q 'register unknown: 0003 = [01]*x$$' $(CHECKS)/xprop_los_no_reset/xprop.log
 
 # latency at every bit offset, STS-48 and STS-12, by probes inside the core
 $(CHECKS)/latency.f: $(RTL_LIST) FORCE
@@ -282,10 +295,10 @@ ci: bench place shift check-floorplan check-floorplan-cases checks early equiv
 
 # the whole sign-off on the final layout, then the project's own checks of it; the verdict is sign-off's
 FINAL_CHECKS := check-floorplan check-gating check-xprop-netlist check-scan-shift check-bist-netlist check-clocks \
-	check-tm2 check-power check-sram-enables power-report
+	check-tm2 check-power check-sram-enables power-report check-xprop-netlist-zeros check-probes check-probes-netlist
 FINAL_CHECK_CASES := check-floorplan-cases check-gating-cases check-xprop-cases check-scan-shift-cases \
 	check-bist-netlist-cases check-clocks-cases check-tm2-cases check-power-cases check-sram-enables-cases \
-	power-report-cases
+	power-report-cases check-bench-cases
 
 FINAL_CHECK_VARS := GATING_NETLIST=$(BUILD)/final/pji_chip.v XPROP_NETLIST=$(BUILD)/final/pji_chip.v \
 	CLOCK_DEF=$(BUILD)/final/pji_chip.def CLOCK_SPEF=$(BUILD)/final/pji_chip.spef NETLIST=$(BUILD)/final/pji_chip.v \

@@ -232,3 +232,56 @@ Found in verification and sign-off
      - Core chains enter through a falling-edge retiming register, held at 0
        outside test mode.
      - sign-off slack, constrained and crossings; make check-scan-shift
+   * - 4
+     - In STS-48 the receive FIFO wrote its first word after a receive reset
+       (rst_n, rx_soft_reset or a change of mode) on the first edge of
+       u_cg_rxclk_upper, whose enable leaves its synchronizer two rx_clk edges
+       after rx_clk_rst_n. The bits 31:8 capture register takes its first word
+       on that same edge, so the word carried stale bits 31:8. In four states
+       they were unknown, and with zeros on the receive bus the netlist kept
+       STATUS.los, the u_cg_tx enable and tx_data unknown.
+     - moderate
+     - In STS-48 the write side waits until bits 31:8 have been captured once.
+     - make check-xprop and check-xprop-netlist (every status register read
+       over SPI after reset, also with zeros on the receive bus)
+
+The testbench may not reach inside the chip in sign-off, so checks that only
+the inside can show stand in tb/probe_tb.sv, which wraps the testbench, binds
+probes to the kit's cells and to the counter store's model, and runs on the
+RTL and on a netlist (make check-probes, check-probes-netlist). Counter
+saturation is tested there too (test=saturation): no port can load a counter
+and a count takes 2^32 events to fill, so four counters are written near
+0xFFFFFFFF in the store's model and then driven over it by line errors and
+frames. make check-bench-cases runs each new check on a copy of the RTL with a
+fault from tests/cases/fault_*.sed, which it must report.
+
+Three mutants of sign-off's draw changed no port in the testbench's runs.
+Two are now caught by the probes, outside sign-off's mutant count, and the
+third can't change anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - mutant
+     - what it changes
+     - caught by
+   * - test pin of u_cg_tx_lane[3] inverted (clock_gate.v)
+     - lane 3 clocks in STS-12, with its store off, so no port, register or
+       counter shows it
+     - make check-probes, test=sts12
+   * - rx_stretch bit 2 stuck at 0 where it makes rx_hold (reset_ctrl.v)
+     - the receive hold of a mode change lasts 12 core cycles, drops for 2 and
+       returns for 2; the synchronizers need two edges, so no register is
+       released in simulation without delays
+     - make check-probes, test=resets and test=sts12
+   * - lane 1's s1_empty left out of reset (es_read.v)
+     - nothing, as below
+     - none possible
+
+s1_empty and s1_valid are loaded on the same edge, from attempt & empty and
+from issue, and attempt includes issue, so after any edge s1_empty is 1 only
+where s1_valid is 1. Before the first edge s1_valid is 0 from reset. The only
+reader of s1_empty, short = s1_valid & s1_empty & running_phase in ptr_gen.v,
+therefore has the same value with or without the reset, and so has everything
+behind it, clock gate enables included. The design is left as it is.

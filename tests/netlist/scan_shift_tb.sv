@@ -67,7 +67,10 @@ module scan_shift_tb;
         endcase
     endfunction
 
-    // the chains start unknown, so the first known output marks the chain's length
+    // From X the first known output marks the chain's length. From a random start (+random_start) every
+    // output is known at once, and the pattern compared after exactly the netlist's length checks it.
+    bit random_start = $test$plusargs("random_start");
+
     task automatic sample(input integer chain);
         logic out;
         integer position;
@@ -205,16 +208,18 @@ module scan_shift_tb;
             $display("%5d  rx_data[%0d]%s tx_data[%0d]%s %6d  %11d  %8d  %10d", chain,
                      4 * chain, chain < 3 ? "  " : " ", 4 * chain, chain < 3 ? "  " : " ",
                      length[chain], first_known[chain], compared[chain], mismatches[chain]);
-            if (first_known[chain] != length[chain]) begin
+            if (!random_start && first_known[chain] != length[chain]) begin
                 $display("chain %0d: output first known after %0d shifts, the netlist has %0d flip-flops on it",
                          chain, first_known[chain], length[chain]);
             end
-            if (first_known[chain] != length[chain] || compared[chain] < COMPARED_BITS || mismatches[chain] != 0) begin
+            if ((!random_start && first_known[chain] != length[chain]) || compared[chain] < COMPARED_BITS
+                    || mismatches[chain] != 0) begin
                 failures++;
             end
         end
         if (failures == 0) begin
-            $display("SCAN PASS: %0d chains shifted in %0d cycles of %0.0f ns", CHAINS, cycle, PERIOD_NS);
+            $display("SCAN PASS: %0d chains shifted in %0d cycles of %0.0f ns from %s", CHAINS, cycle, PERIOD_NS,
+                     random_start ? "a random start" : "X");
         end else begin
             $error("SCAN FAIL: %0d of %0d chains failed", failures, CHAINS);
         end

@@ -58,12 +58,18 @@ module xprop_tb;
     localparam real CORE_PERIOD_NS = 8.695;
     localparam real LINE_PERIOD_NS = 12.860;
     localparam real RESET_NS = 100.0;
-    localparam real SPI_HALF_PERIOD_NS = 50.0;
+    localparam real SPI_HALF_PERIOD_NS = 40.0;
     localparam real RUN_NS = 12000.0;
     localparam integer GATES = 37;
     localparam integer MEMORIES = 8;
     localparam [31:0] ID_VALUE = 32'h504A4901;
     localparam [31:0] A1_WORD = 32'hF6F6F6F6;
+
+    // register blocks read after reset: the control and status block, ENGINE_STATUS at its full range
+    // of 24, SLOT_RX and SLOT_TX
+    localparam integer BLOCKS = 4;
+    localparam [14:0] BLOCK_ADDRESS [BLOCKS] = '{15'h0000, 15'h0030, 15'h0140, 15'h0180};
+    localparam integer BLOCK_WORDS [BLOCKS] = '{13, 24, 48, 48};
 
     reg core_clk = 1'b0;
     reg rx_clk = 1'b0;
@@ -105,7 +111,7 @@ module xprop_tb;
 
     task automatic unknown(input string what, input string where, input logic [31:0] value);
         failures++;
-        if (failures <= 20) begin
+        if (failures <= 20 || what == "register") begin
             $display("%0.3f ns: %s unknown: %s = %b", $realtime, what, where, value);
         end
     endtask
@@ -126,9 +132,9 @@ module xprop_tb;
         forever #(LINE_PERIOD_NS / 2.0) tx_ref_clk = !tx_ref_clk;
     end
 
-    // receive bus: random words that never frame, 2 ns after rx_clk
+    // receive bus: random words that never frame, 2 ns after rx_clk, or all zeros with +rx_zeros
     always @(posedge rx_clk) begin
-        rx_data <= #2.0 $urandom;
+        rx_data <= #2.0 $test$plusargs("rx_zeros") ? 32'd0 : $urandom;
     end
 
     // outputs while in reset
@@ -169,7 +175,8 @@ module xprop_tb;
     end
 
     // spi read of consecutive words in mode 0
-    reg [31:0] read_words [0:1];
+    reg [31:0] read_words [0:47];
+    integer registers_read = 0;
 
     task spi_read(input [14:0] address, input integer count);
         integer bit_index;
@@ -214,7 +221,19 @@ module xprop_tb;
         end
         if ($isunknown(read_words[1])) unknown("register", "CTRL", read_words[1]);
 
-        #(RUN_NS - $realtime);
+        // every register that shows status, in bursts, each bit known
+        for (int block = 0; block < BLOCKS; block++) begin
+            spi_read(BLOCK_ADDRESS[block], BLOCK_WORDS[block]);
+            for (int word = 0; word < BLOCK_WORDS[block]; word++) begin
+                registers_read++;
+                if ($isunknown(read_words[word]))
+                    unknown("register", $sformatf("%04h", BLOCK_ADDRESS[block] + word), read_words[word]);
+            end
+            if (block == 0)
+                $display("%0.3f ns: STATUS %b", $realtime, read_words[3]);
+        end
+
+        if ($realtime < RUN_NS) #(RUN_NS - $realtime);
 
         if (gate_probes != GATES) begin
             failures = failures + 1;
@@ -232,9 +251,14 @@ module xprop_tb;
         if (failures > 20) begin
             $display("%0d more failures not shown", failures - 20);
         end
+        if (registers_read != 133) begin
+            failures = failures + 1;
+            $display("%0d registers read, 133 expected", registers_read);
+        end
         if (failures == 0) begin
-            $display("XPROP PASS: %0d clock gate enables and tx_clk, spi_miso, tx_data known for %0.1f us after reset",
-                     gate_probes, ($realtime - RESET_NS) / 1000.0);
+            $display("XPROP PASS: %0d clock gate enables and tx_clk, spi_miso, tx_data known for %0.1f us after reset, %0d registers read known, receive bus %s",
+                     gate_probes, ($realtime - RESET_NS) / 1000.0, registers_read,
+                     $test$plusargs("rx_zeros") ? "all zeros" : "random");
         end else begin
             $error("XPROP FAIL: %0d checks failed", failures);
         end
@@ -243,7 +267,7 @@ module xprop_tb;
 
     // watchdog
     initial begin
-        #(RUN_NS + 20000.0);
+        #(RUN_NS + 1.0e6);
         $error("XPROP FAIL: watchdog at %0.1f ns", $realtime);
         $finish;
     end

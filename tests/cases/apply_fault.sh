@@ -1,0 +1,28 @@
+#!/bin/bash
+# Copies the RTL file that a fault script names on its first line, applies the script to the copy and
+# writes a file list in which the copy stands for the original. Fails where the script changes nothing.
+# usage: apply_fault.sh FAULT.sed FILE_LIST OUT_DIR
+set -euo pipefail
+fault=$1
+list=$2
+out=$3
+
+target=$(sed -n '1s/^# \([^:]*\):.*/\1/p' "$fault")
+if [ -z "$target" ] || [ ! -f "$target" ]; then
+    echo "FAIL: $fault names no RTL file on its first line"
+    exit 1
+fi
+if ! grep -qx "$target" "$list"; then
+    echo "FAIL: $target is not in $list"
+    exit 1
+fi
+
+mkdir -p "$out"
+copy=$out/$(basename "$target")
+sed -f "$fault" "$target" > "$copy"
+if cmp -s "$target" "$copy"; then
+    echo "FAIL: $fault leaves $target unchanged"
+    exit 1
+fi
+sed "s|^$target\$|$copy|" "$list" > "$out/files.f"
+echo "fault $(basename "$fault" .sed): $(diff "$target" "$copy" | grep '^>' | head -1 | sed 's/^> *//')"
