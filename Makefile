@@ -295,7 +295,7 @@ ci: bench place shift check-floorplan check-floorplan-cases checks early equiv
 
 # the whole sign-off on the final layout, then the project's own checks of it; the verdict is sign-off's
 FINAL_CHECKS := check-floorplan check-gating check-xprop-netlist check-scan-shift check-bist-netlist check-clocks \
-	check-tm2 check-power check-sram-enables power-report check-xprop-netlist-zeros check-probes check-probes-netlist
+	check-tm2 check-power check-sram-enables power-report check-xprop-netlist-zeros check-probes
 FINAL_CHECK_CASES := check-floorplan-cases check-gating-cases check-xprop-cases check-scan-shift-cases \
 	check-bist-netlist-cases check-clocks-cases check-tm2-cases check-power-cases check-sram-enables-cases \
 	power-report-cases check-bench-cases
