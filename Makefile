@@ -13,7 +13,7 @@ PLACE_DENSITY ?= 0.6
 # a file list other than design.json's, such as a stand-in core while the RTL is written
 RTL_LIST ?= $(BUILD)/files.txt
 
-.PHONY: check-gating check-gating-cases check-xprop check-xprop-netlist check-xprop-cases test-latency checks
+.PHONY: check-gating check-gating-cases check-xprop check-xprop-netlist check-xprop-netlist-zeros check-xprop-cases test-latency checks
 .PHONY: all synth floorplan scan place cts shift-repair route eco final final-checks check-pending-rows-cases image-final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
 all: place
 
@@ -206,10 +206,12 @@ check-xprop: $(CHECKS)/xprop_rtl.f
 	$(call xprop,$<,$(CHECKS)/xprop_rtl_zeros.log,+rx_zeros); status=$$?; grep -E 'XPROP|unknown|expected' $(CHECKS)/xprop_rtl_zeros.log; \
 		[ $$status -eq 0 ] && grep -q '^XPROP PASS' $(CHECKS)/xprop_rtl_zeros.log
 
-# with zeros on the receive bus a word with unknown bits keeps the LOS count, and what depends on LOS, unknown
 check-xprop-netlist: $(CHECKS)/xprop_netlist.f
 	$(call xprop,$<,$(CHECKS)/xprop_netlist.log,); status=$$?; grep -E 'XPROP|unknown|expected' $(CHECKS)/xprop_netlist.log; \
 		[ $$status -eq 0 ] && grep -q '^XPROP PASS' $(CHECKS)/xprop_netlist.log
+
+# with zeros on the receive bus a word with unknown bits keeps the LOS count, and what depends on LOS, unknown
+check-xprop-netlist-zeros: $(CHECKS)/xprop_netlist.f
 	$(call xprop,$<,$(CHECKS)/xprop_netlist_zeros.log,+rx_zeros); status=$$?; \
 		grep -m12 -E 'XPROP|unknown|expected' $(CHECKS)/xprop_netlist_zeros.log; \
 		[ $$status -eq 0 ] && grep -q '^XPROP PASS' $(CHECKS)/xprop_netlist_zeros.log

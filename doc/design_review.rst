@@ -168,12 +168,13 @@ Revised architecture
      - test=los (stopped rx_clk), test=sts12 (store underflow from paused
        rx_clk), test=pointer (store overflow from paused tx_ref_clk)
    * - 5
-     - With one slot per engine, 16 engines cannot put all 48 slots under
-       sequences, so the full-load workload could not be run.
+     - With one slot per engine, 8 to 24 engines cannot put all 48 slots
+       under sequences, so the full-load workload could not be run.
      - serious
      - Each slot selects any engine by number; spacing, pending command and
        fill check are kept per slot.
-     - test=workload (48 slots on 16 engines, slots 0 to 11 on one engine)
+     - test=workload (48 slots on 8 engines, six slots on each, eight
+       programs at once)
    * - 6
      - Bit alignment waited for the next FIFO word, so the latency could reach
        15 cycles against the limit of 14.
@@ -194,8 +195,8 @@ Revised architecture
        is sent XORed with the offset, so every SPE shows the mask while it is
        on and none after.
      - test=workload (B3_MASK on all 48 slots, B3 checked in every SPE),
-       test=sts12, tests/model/test_chip.py (B3 corruption on and off),
-       the RTL with the mask turned off in traffic is not simulated
+       test=sts12, tests/model/test_chip.py (B3 corruption on and off), and
+       the end of test=workload, which turns the mask off in traffic
 
 Found in verification and sign-off
 ----------------------------------
@@ -242,8 +243,8 @@ Found in verification and sign-off
        STATUS.los, the u_cg_tx enable and tx_data unknown.
      - moderate
      - In STS-48 the write side waits until bits 31:8 have been captured once.
-     - make check-xprop and check-xprop-netlist (every status register read
-       over SPI after reset, also with zeros on the receive bus)
+     - make check-xprop and check-xprop-netlist-zeros (every status register
+       read over SPI after reset, with zeros on the receive bus)
 
 The testbench may not reach inside the chip in sign-off, so checks that only
 the inside can show stand in tb/probe_tb.sv, which wraps the testbench, binds
