@@ -276,25 +276,25 @@ edge.
 
 Figures at the pins, read from the models' tables at 0.5 ns input and clock
 transition and 10 pF of board load on each output. The models give minimum
-periods of core_clk 7.63 ns, rx_clk 6.21 ns, tx_ref_clk 6.54 ns at the slow
-corner and core_clk 5.28 ns, rx_clk 2.78 ns, tx_ref_clk 2.93 ns at the fast
+periods of core_clk 8.24 ns, rx_clk 5.38 ns, tx_ref_clk 5.85 ns at the slow
+corner and core_clk 5.60 ns, rx_clk 2.31 ns, tx_ref_clk 2.46 ns at the fast
 corner.
 
 =============  ======  =====================  ========  ========
 port           corner  figure                 min (ns)  max (ns)
 =============  ======  =====================  ========  ========
-rx_data[31:0]  slow    setup to rx_clk        0.17      2.30
-rx_data[31:0]  slow    hold after rx_clk      -1.79     0.12
-rx_data[31:0]  fast    setup to rx_clk        0.05      1.11
-rx_data[31:0]  fast    hold after rx_clk      -0.88     0.07
-tx_data[31:0]  slow    delay from tx_ref_clk  6.58      7.72
-tx_data[31:0]  slow    change after tx_clk    0.16      1.91
-tx_data[31:0]  fast    delay from tx_ref_clk  2.58      3.32
-tx_data[31:0]  fast    change after tx_clk    -0.19     0.77
-tx_clk         slow    delay from tx_ref_clk  5.82      6.41
-tx_clk         fast    delay from tx_ref_clk  2.55      2.77
-spi_miso       slow    delay from core_clk    7.75      7.97
-spi_miso       fast    delay from core_clk    3.20      3.53
+rx_data[31:0]  slow    setup to rx_clk        0.52      2.83
+rx_data[31:0]  slow    hold after rx_clk      -2.21     -0.14
+rx_data[31:0]  fast    setup to rx_clk        0.20      1.22
+rx_data[31:0]  fast    hold after rx_clk      -0.95     -0.04
+tx_data[31:0]  slow    delay from tx_ref_clk  5.91      8.53
+tx_data[31:0]  slow    change after tx_clk    -0.36     2.86
+tx_data[31:0]  fast    delay from tx_ref_clk  2.29      3.64
+tx_data[31:0]  fast    change after tx_clk    -0.38     1.18
+tx_clk         slow    delay from tx_ref_clk  5.67      6.27
+tx_clk         fast    delay from tx_ref_clk  2.46      2.68
+spi_miso       slow    delay from core_clk    7.65      7.88
+spi_miso       fast    delay from core_clk    3.17      3.50
 =============  ======  =====================  ========  ========
 
 .. end generated port timing table
