@@ -12,8 +12,7 @@ given in the specification, and the pins and registers in the interface
 document.
 
 Figures below that come from a layout name their run. They were measured on
-the layout that sign-off passed in its run full4 (README, targets and results)
-and are renewed from the released layout at the release.
+the layout of release 1.0 in the run rel1 (README, targets and results).
 
 Die and bond pads
 -----------------
@@ -148,31 +147,31 @@ pad and the east side two of each. No supply pad is on the south side. The
 card must feed every supply pad. Sign-off's IR analysis took all five VDD and
 all five VSS pads as sources.
 
-Static IR drop at full-load power is 0.35% on VDD (4.18 mV) and 0.27% on VSS
-(3.3 mV), against the specification's 2% at 1.25 times full-load power, which
-is 1.6% at full-load power. These are sign-off's figures of full4 at the
-typical corner with the 188.9 mW of the full-load workload. They leave out the
+Static IR drop at full-load power is 0.34% on VDD (4.06 mV) and 0.29% on VSS
+(3.5 mV), against the specification's 2% at 1.25 times full-load power,
+which is 1.6% at full-load power. These are sign-off's figures of rel1 at the
+typical corner with the 187.8 mW of the full-load workload. They leave out the
 pads' own current, and IOVDD and IOVSS were not analysed.
 
 Power
 -----
 
 The table gives power at the three workloads of the specification, from
-``make check-power`` on the netlist and SPEF of the full4 layout, at the
+``make check-power`` on the netlist and SPEF of the rel1 layout, at the
 typical corner, over 250 us of each testbench run. The pads' figure includes
 switching the 10 pF board load that the constraints put on every output.
 
 ===========  ==============  ===========  ========  ===========  =====
 workload     standard cells  SRAM macros  pads      cells ratio  limit
 ===========  ==============  ===========  ========  ===========  =====
-full load    106.62 mW       8.76 mW      94.70 mW  reference
-idle         11.29 mW        0.00 mW      10.58 mW  10.6%        15%
-STS-12       45.16 mW        2.28 mW      31.73 mW  42.4%        40%
+full load    104.23 mW       8.76 mW      94.64 mW  reference
+idle         11.60 mW        0.00 mW      10.58 mW  11.1%        15%
+STS-12       37.85 mW        2.28 mW      31.71 mW  36.3%        40%
 ===========  ==============  ===========  ========  ===========  =====
 
 The ratio is the standard cells' power against theirs at full load. STS-12
-misses its limit (open item). Sign-off's power check of full4 reads 188.9 mW
-for the whole full-load run, 86.6 mW of it in the pads.
+is within its limit. Sign-off's power check of rel1 reads 187.8 mW for the
+whole full-load run, 86.6 mW of it in the pads.
 
 Clocks
 ------
@@ -319,19 +318,20 @@ longer than its scan flip-flops.
 =====  ===========  ===========  ==========  ======
 chain  scan in      scan out     clock       stages
 =====  ===========  ===========  ==========  ======
-0      rx_data[0]   tx_data[0]   rx_clk      571
-1      rx_data[4]   tx_data[4]   core_clk    2,510
-2      rx_data[8]   tx_data[8]   core_clk    2,510
-3      rx_data[12]  tx_data[12]  core_clk    2,510
-4      rx_data[16]  tx_data[16]  core_clk    2,509
-5      rx_data[20]  tx_data[20]  core_clk    2,510
-6      rx_data[24]  tx_data[24]  core_clk    2,510
+0      rx_data[0]   tx_data[0]   rx_clk      574
+1      rx_data[4]   tx_data[4]   core_clk    2,439
+2      rx_data[8]   tx_data[8]   core_clk    2,439
+3      rx_data[12]  tx_data[12]  core_clk    2,440
+4      rx_data[16]  tx_data[16]  core_clk    2,439
+5      rx_data[20]  tx_data[20]  core_clk    2,439
+6      rx_data[24]  tx_data[24]  core_clk    2,439
 7      rx_data[28]  tx_data[28]  tx_ref_clk  60
 =====  ===========  ===========  ==========  ======
 
-The stages were traced through the netlist of the full4 layout by
-``make check-scan-shift``, which also shifted every chain on that netlist.
-The longest chain takes 2,510 shift cycles, 125.5 us at 20 MHz. The SRAM
+The stages were traced through the netlist of the rel1 layout by
+``make check-scan-shift``, which also shifted every chain on that netlist
+from a random start. The longest chain takes 2,440 shift cycles, 122 us at
+20 MHz. The SRAM
 macros are not on the chains and are tested by the memory BIST. No test
 patterns are part of the hand-off.
 
@@ -363,7 +363,7 @@ bit m  macro          owner that must be stopped first
 The selected groups run together. By the specification a run takes about
 5,130 core cycles (45 us) for the elastic stores, the replacement and capture
 stores and the counter store, and 2,570 for the sequence table. In the
-simulation of the full4 netlist (``make check-bist-netlist``) all eight macros
+simulation of the rel1 netlist (``make check-bist-netlist``) all eight macros
 passed, and bist_busy was 1 for 51.9 us with all of them selected.
 
 BIST leaves the tested macros' contents unspecified. Afterwards software must:
@@ -404,15 +404,13 @@ SDC                    pji_chip_func.sdc, pji_chip_shift.sdc         OpenROAD: w
 Each Liberty model was written in a session with only its own corner's
 libraries loaded, from the func SDC without set_driving_cell lines, and with
 that corner's SPEF. The SPEF files are the sign-off run's own extraction of
-each corner, on which its timing was read. The SPEF names the bond pads, which the netlist leaves out, so a
-timer reading the two warns about them and skips their capacitance. The
-models give IOVDD the core voltage in their voltage maps, while the pads'
-supply is 3.3 V.
+each corner, on which its timing was read. It leaves out the 75 nets from a
+port to its pad cell's pad pin, which are the bond pads' own metal, so a timer
+reading them takes those nets without wire. The models give IOVDD the core
+voltage in their voltage maps, while the pads' supply is 3.3 V.
 
 Open items
 ----------
 
-The open items of the design, STS-12 power among them, are listed in the
-README (status). The figures of this document were measured on the layout of
-full4, which predates the last RTL change, and are renewed from the released
-layout.
+The open items of the design are listed in the README (status) and in the
+release notes.

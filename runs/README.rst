@@ -35,6 +35,12 @@ n8                     final           +0.15   0         -0.09    0         0   
 sk (83c59b4)           clock tree      -0.29   -11.94    +0.09    n/a       n/a   2,391,837 (1)
 sk                     global route    -0.38   -14.69    +0.10    0         n/a   n/a
 sk                     final           +0.00   0         +0.13    0         0     2,451,910 (1)
+rel1 (e664153)         placement       +0.86   0         -0.58    n/a       none  2,240,877 (1)
+rel1                   clock tree      -0.19   -3.27     +0.02    n/a       n/a   2,379,989 (1)
+rel1                   shift repair    +0.94   0         +0.10    n/a       n/a   n/a
+rel1                   global route    -0.17   -3.34     +0.08    0         n/a   n/a
+rel1                   ECO             -0.22   -4.73     +0.08    0         0     n/a
+rel1                   final           -0.09   -0.71     -0.46    0         0     2,426,158 (1)
 =====================  ==============  ======  ========  =======  ========  ====  ===========
 
 (1) Design area with the macros, as ``report_design_area`` gives it (63% and
@@ -54,13 +60,15 @@ Records:
 - ``reset_trees.rst``: reset trees, the test pins in the layout stages and the shift-mode repair.
 - ``first_signoff.rst``: the first whole sign-off and the faults it found.
 - ``gds_fill.rst``: the density fill in the core centre.
-- ``signoff_runs.rst``: the whole sign-off after the fixes, which passed.
+- ``signoff_runs.rst``: the whole sign-off after the fixes, which passed, and
+  the recording and release runs of release 1.0.
 - ``clock_gating_closure.rst``: STS-12 power and core_clk skew, with the power
   by clock net before and after.
 
 ``signoff.csv`` is written by ``signoff run signoff/pji_chip.toml --record``
-(the run full4 in ``signoff_runs.rst``); its ``record`` check holds later runs
-to these figures within 2%.
+(now the recording run rec1 in ``signoff_runs.rst``, which replaced full4's);
+its ``record`` check holds later runs to these figures within 2%, as it held
+the release run rel1.
 
 ``pji_chip_placed.png`` and ``pji_chip_placed_paths.rpt`` are written by
 ``make image`` from the current placement, and ``pji_chip_routed.png`` by

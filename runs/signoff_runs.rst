@@ -59,3 +59,68 @@ shift     fast            +5.348       +0.098
 
 Not run: the deck's extra rules (``[decks] extra_rules = false``, as a
 release of this size does too).
+
+Release 1.0
+-----------
+
+The layout with eight engines, the new clock gates and the root gates on the
+trunks (``clock_gating_closure.rst``) needed a new record, and sign-off
+refuses ``--record`` together with ``--release`` ("CI and releases compare
+figures with the record; write it in a run of your own"). Two runs followed.
+
+The recording run rec1, on a clean checkout of commit 7e07169, ran the checks
+that give the recorded figures (``--record --only
+bench,size,placement,routing,power,slack,constrained,exceptions,sdc``) and
+wrote ``runs/signoff.csv``, committed as ccd163d.
+
+The release run rel1 was ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of commit e664153 with an empty build folder. Its flow built the
+same DEF as rec1's, byte for byte, and its sign-off took 67 minutes, most of
+it in lvs:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1866 s
+    PASS  lvs          26 of 26 items passed, 3998 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pji_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+===========================  =========  ===========================================
+Check                        Verdict    Figure
+===========================  =========  ===========================================
+design, size, structure      pass       77,908 cells synthesized
+bench, coverage              pass       8 runs, line_mbps 2488.4; 98.3% of lines,
+                                        97.1% of branches
+mutants                      pass       27 of 30 over all modules, 15 of 20 in
+                                        control logic
+gatesim                      pass       16 of 16 runs on the final netlist
+equiv, rtl                   pass
+crossings, constrained       pass       1,068 crossings
+slack, corners               pass       setup +0.868 ns, hold +0.081 ns
+clocks, electrical, sdc      pass
+exceptions                   pass       24 exceptions over 21,426 endpoints
+placement, macros, grid      pass       100,182 placed cells
+routing, antenna             pass       6.43 m of signal wire
+parasitics, power, ir        pass       187.8 mW at full load; drop 0.34% on
+                                        VDD, 0.29% on VSS
+drc                          pass       main rules and density; 1,030 Pad.fR
+                                        markers inside the kit's black boxes
+                                        noted, not counted
+lvs                          pass       26 of 26 items, 67 minutes
+goals                        pass       die 7,554,708 um2, at most 7,554,710
+record                       pass       16 figures within 2% of rec1
+===========================  =========  ===========================================
+
+========  ==============  ===========  ==========
+Mode      Corner          Setup ns     Hold ns
+========  ==============  ===========  ==========
+func      slow            +0.868       +0.321
+func      typical         +2.408       +0.177
+func      fast            +2.896       +0.081
+shift     slow            +1.920       +0.321
+shift     typical         +3.956       +0.177
+shift     fast            +5.160       +0.081
+========  ==============  ===========  ==========
+
+Not run, as at full4: the deck's extra rules.
