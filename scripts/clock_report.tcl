@@ -202,8 +202,13 @@ foreach clock [all_clocks] {
     }
 
     verdict [expr {[llength $registers] + [llength $gates] + [llength $memories] > 0}] "$name has sinks"
-    verdict [expr {[dict get $tree buffers] + [dict get $tree inverters] > 0}] \
-        "$name has a clock tree ([expr {[dict get $tree buffers] + [dict get $tree inverters]}] buffers and inverters between its pad and its sinks)"
+    # With the Liberty fanout limit of 8, a tree needs at least one cell for every eight sinks; a lone
+    # inverter, such as the one before the falling-edge registers, is no tree.
+    set sinks [expr {[llength $registers] + [llength $gates] + [llength $memories]}]
+    set cells [expr {[dict get $tree buffers] + [dict get $tree inverters]}]
+    set least [expr {($sinks + 7) / 8}]
+    verdict [expr {$cells > 0 && $cells >= $least}] \
+        "$name has a clock tree ($cells buffers and inverters between its pad and its sinks, at least $least for $sinks sinks)"
     if {[llength $registers] == 0} continue
 
     # registers on the falling edge are reported apart, since their edge comes half a period later

@@ -29,7 +29,7 @@ expect_failure() {
 }
 
 # clocks still ideal before the tree is built
-expect_failure no_tree "$placed" "^FAIL: core_clk has a clock tree (0 buffers"
+expect_failure no_tree "$placed" "^FAIL: core_clk has a clock tree ([0-9]* buffers"
 
 # limits of 10 ps, which no tree of this size meets
 expect_failure tight_skew "$trees" "^FAIL: core_clk register skew" CLOCK_SKEW_LIMIT=0.01
