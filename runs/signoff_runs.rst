@@ -124,3 +124,20 @@ shift     fast            +5.160       +0.081
 ========  ==============  ===========  ==========
 
 Not run, as at full4: the deck's extra rules.
+
+After sign-off, rel1's ``make final-checks`` found every own check passing
+but ``check-clocks-cases``, whose no-tree case no longer failed: on the placed
+layout the clock report counted the inverter before the falling-edge retiming
+registers as a core_clk tree.
+
+::
+
+    FAIL: no_tree, exit 1, no line '^FAIL: core_clk has a clock tree (0 buffers' in build/laychk/clock_cases/no_tree.log
+    PENDING FAIL: check-clocks-cases failed and no row of signoff/pending names it
+    sign-off exit 0, own checks exit 2, hand-off exit 0
+
+Commit f66ca0a requires a tree to have one cell for every eight sinks. Run
+again in rel1's folder, ``check-clocks`` and ``check-clocks-cases`` passed
+(the placed layout now fails with 1 cell against at least 1,837 for 14,696
+sinks) and ``scripts/pending_rows.py`` passed on the updated results. The
+hand-off stage of rel1 ran with the read-back fix of 354197e.

@@ -1,0 +1,100 @@
+pji_chip release 1.0
+====================
+
+Release 1.0 is the full chip at commit e664153: the RTL with eight sequence
+engines, the layout that ``make signoff`` builds from it on a clean checkout,
+and the hand-off views that ``make handoff`` writes from that layout (GDS with
+pad ring, seal ring and fill, LEF abstract, Liberty models at three corners,
+the scan-inserted netlist, SPEF at three corners, and the SDC of func and
+shift). Later commits change documents and two checks (354197e and
+f66ca0a), which rel1's folder ran again.
+
+Sign-off
+--------
+
+The release run rel1, ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of e664153 with an empty build folder, ended SIGNOFF PASS with the
+release bars: 30 checks passed, and frozen, rebuilt, levels and faults had
+nothing to judge. Its figures agreed within 2% with the record that the
+recording run rec1 wrote on the same layout (``runs/signoff.csv``). Release
+1.0 is therefore signed off. The runs are described in the run records
+(sign-off runs).
+
+==========================  ==========================================================
+check                       result in rel1
+==========================  ==========================================================
+timing, func and shift       setup +0.868 ns (slow), hold +0.081 ns (fast), three corners
+ports, clocks, crossings     pass; 1,068 crossings bounded within 8 ns
+electrical                   pass, pads at 10 pF within their tables
+static IR drop               0.34% on VDD, 0.29% on VSS (limit 1.6% at full load)
+routing, antennas            pass, Metal1 to Metal5 for signals
+DRC                          pass, main rules and density (extra rules not run)
+LVS                          pass, 26 of 26 items
+equivalence                  pass, final netlist against the RTL
+testbench, gate level        8 of 8 runs on the RTL, 16 of 16 on the final netlist
+coverage, mutants            98.3% of lines, 97.1% of branches; 27 of 30 and 15 of 20
+size, die area               77,908 cells synthesized; 7,554,708 um2
+==========================  ==========================================================
+
+The project's own checks on the final layout
+--------------------------------------------
+
+rel1 ran ``make final-checks`` after sign-off, each check with the bad inputs
+it must fail, and ``make handoff``. One case missed: the clock report took the
+placed layout's lone inverter for a core_clk tree, so its no-tree case passed.
+Commit f66ca0a asks a tree for one cell for every eight sinks, and the clock
+checks then passed in rel1's folder. With that every own check passed and no
+row stands in ``signoff/pending``. The hand-off read-back passed with the fix
+of 354197e, which lists the 75 port-to-pad nets that sign-off's SPEF leaves
+out.
+
+=================================  ==========================================================
+check                              result in rel1
+=================================  ==========================================================
+standard-cell power                idle 11.1%, STS-12 36.3% of full load (104.2 mW)
+flops behind clock gates           95.39% (14,565 of 15,269)
+SRAM enables                       none at idle but the counter store's SPI reads; lanes 1 to 3 off in STS-12
+scan shift                         eight chains from a random start, 574 to 2,440 stages
+memory BIST                        eight macros pass in 51.9 us, from a random start
+four-state reset                   no control output unknown, random and all-zero receive bus
+core_clk skew                      0.376 ns at the slow corner, limit 0.39 ns
+TopMetal2 spacing                  no violation
+floorplan and scan targets         pass; starting utilization 51.0%
+probes (RTL)                       lane clocks still in STS-12, soft-reset hold, saturation
+hand-off views                     six views built and read back; ten bad inputs fail
+=================================  ==========================================================
+
+Changes since the first sign-off
+--------------------------------
+
+- Eight sequence engines, by the specification's sizing rule, with the
+  workload putting six slots on each engine.
+- Clock gates on the pass-through banks, the replace bits and each lane's
+  counter events; the root clock gates on the core_clk trunks with their
+  enables beside them. STS-12 power fell from 42.4% to about 36% of full load.
+- The clock tree built for 0.1 ns of skew, which keeps core_clk within the
+  limit of 0.39 ns that the specification derives from fast-corner hold.
+- The receive FIFO writes its first word after a receive reset only once the
+  upper bytes have been captured; before, that word carried stale bytes.
+- New tests: LOF clearing, counter saturation, B3_MASK turned off in traffic,
+  lane clocks still in STS-12, soft-reset hold length; netlist runs from a
+  random start; the four-state check reads every status register.
+- ``make handoff`` and the integration notes; own-check misses must stand in
+  ``signoff/pending``.
+
+Open
+----
+
+These items stay open in 1.0, each with its figure and cause:
+
+- Size: 77,908 cells synthesized and 100,182 placed standard cells against
+  the estimate of about 32,000, because the lanes' per-slot state and the
+  overhead units hold most of the logic; sign-off's size limit passes.
+- Die aspect: 2.17 to 1 against about four, because the pad rows fix the
+  height and the 703 um counter store the least core width (at most 2.79).
+- Three mutant survivors in sign-off's count that no port shows; two are
+  caught by the probes outside sign-off, the third can change nothing.
+  Survivors in control logic were not analysed.
+- The probes' netlist runs are not in the final checks (simulation pace).
+- The hand-off Liberty models carry no OCV derate, give IOVDD the core
+  voltage and leave out the two exceptions on spi_miso.
