@@ -710,7 +710,9 @@ condition.
      - lane active, or BIST on its elastic store
    * - u_cg_tx
      - transmit timing, tx_toh, scrambler, transmit FIFO write side
-     - no LOS and no transmit reset, or BIST on an elastic store
+     - no LOS and no transmit reset, or BIST on an elastic store. At LOS the
+       gate passes one more edge, on which the slots take the re-acquire
+       request
    * - u_cg_tx_upper
      - under u_cg_tx, bits 31:8 of tx_toh, scrambler and FIFO write side
      - STS-48
