@@ -245,16 +245,26 @@ Found in verification and sign-off
      - In STS-48 the write side waits until bits 31:8 have been captured once.
      - make check-xprop and check-xprop-netlist-zeros (every status register
        read over SPI after reset, with zeros on the receive bus)
+   * - 5
+     - On LOS the transmit clocks stopped before the slots saw the re-acquire
+       request. During LOS SLOT_TX.reacquire read 0 and a pending command
+       stayed pending until the clocks ran again.
+     - minor
+     - The transmit gate passes one edge after tx_reacquire rises, and
+       re-acquire clears a pending command on that edge.
+     - test=los (SLOT_TX of every slot read during a held LOS, with a
+       command pending on slot 5)
 
 The testbench may not reach inside the chip in sign-off, so checks that only
 the inside can show stand in tb/probe_tb.sv, which wraps the testbench, binds
-probes to the kit's cells and to the counter store's model, and runs on the
-RTL and on a netlist (make check-probes, check-probes-netlist). Counter
-saturation is tested there too (test=saturation): no port can load a counter
-and a count takes 2^32 events to fill, so four counters are written near
-0xFFFFFFFF in the store's model and then driven over it by line errors and
-frames. make check-bench-cases runs each new check on a copy of the RTL with a
-fault from tests/cases/fault_*.sed, which it must report.
+probes to the kit's cells and to the models of the counter and replacement
+stores, and runs on the RTL and on a netlist (make check-probes,
+check-probes-netlist). Counter saturation is tested there too
+(test=saturation): no port can load a counter and a count takes 2^32 events to
+fill, so four counters are written near 0xFFFFFFFF in the store's model and
+then driven over it by line errors and frames. make check-bench-cases runs
+each new check on a copy of the RTL with a fault from tests/cases/fault_*.sed,
+which it must report.
 
 Three mutants of sign-off's draw changed no port in the testbench's runs.
 Two are now caught by the probes, outside sign-off's mutant count, and the
@@ -286,3 +296,74 @@ where s1_valid is 1. Before the first edge s1_valid is 0 from reset. The only
 reader of s1_empty, short = s1_valid & s1_empty & running_phase in ptr_gen.v,
 therefore has the same value with or without the reset, and so has everything
 behind it, clock gate enables included. The design is left as it is.
+
+Five mutants of the control draw survived the same sign-off run. Three now fail
+a check at the ports and count in sign-off's mutant figure, one is caught by a
+probe, and one changes nothing in function. Each is reproduced by a fault in
+tests/cases/fault_*.sed, and make check-bench-cases runs the four with a check
+on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - mutant
+     - what it changes
+     - caught by
+   * - clean inverted (los_detect.v)
+     - clean toggles while it should hold, so LOS clears at a pattern pair by
+       chance, also after a LOS condition between the two patterns, and can
+       clear a frame or more late without one. In test=los it happened to
+       clear within the 270 us that the run allows.
+     - test=los (a 3 us line pause in six frames in a row keeps LOS
+       declared, and it clears at the second pattern after the last pause)
+   * - lane 3's read_hold[0] stuck at 0 where it returns rd_addr (es_read.v)
+     - slot 3's read pointer stays where it was in re-acquire, so reads start
+       on stale bytes and the NDF that ends re-acquire points at no J1, until
+       a J1 read at another position moves the pointer with a second NDF. The
+       runs tolerated the wrong pointer as part of re-acquire.
+     - test=pointer (every NDF after the store overflow points at a J1)
+   * - lane 1's phase_q left out of reset (ptr_gen.v)
+     - the lane 1 slots keep their phase through a transmit reset, whose
+       gated clock is stopped, so SLOT_TX.reacquire reads 0 until the
+       restart pulse of the reopened gate sets it. Traffic is unchanged, and
+       no run read SLOT_TX during a transmit reset.
+     - test=pointer (SLOT_TX of every slot read while the transmit reset is
+       held)
+   * - '!bits_clear' stuck at 1 in init_read (tx_toh.v)
+     - the row 0 replace-bit reads are asked for during the 45-cycle clear
+       after rst_n and load replace_bits[31:0] with what the store's output
+       holds then, which no port shows (below)
+     - make check-probes (u_cg_replace_bits passes no edge until the clear
+       has written word 368)
+   * - write_q stuck at 1 as the enable of capture_continuous (reg_bank.v)
+     - nothing in function (below)
+     - none possible
+
+With init_read set during the clear, read_en is loaded in every cycle of it,
+but the clear takes the replacement store first (mem_men, mem_ren and mem_addr
+in tx_toh.v, lines 683 to 686), so the macro is never read for it, and no SPI
+access can wait for the store then, because the first one needs 16 SPI bits
+after rst_n. The reads only load image_q into replace_bits[31:0] (line 517).
+init_count stands still during the clear (line 203) and then runs as it does
+without the mutant, so the read of word 324 at init_count 0 loads the word
+again, and toh_ready rises at init_count 7 (line 207), after the five loads.
+tx_timing issues no word before toh_ready (tx_timing.v, line 38), and the
+replace bits are read only for issued words (lines 213 and 288), so nothing
+reaches a port. The probe counts the edges of the replace-bit gate at its kit
+cell from 10 core cycles after rst_n rises until the store sees the write of
+word 368.
+
+The register clock clk_reg of u_cg_reg (pji_core.v, line 281) is enabled by
+en_reg, which clk_ctrl loads from reg_write (clk_ctrl.v, line 101, and
+reg_bank.v, line 119). write_q is loaded on the same edge from the same terms
+when the access sequencer is idle (reg_bank.v, line 257). The sequencer leaves
+idle for a register read of 4 cycles or a store access of at most 64 cycles,
+and write words come at least 32 SPI bits (294 core cycles) after the word or
+the header before them, so it is idle at every write. clk_reg therefore rises
+outside rst_n only at the end of a cycle with write_q set. In rst_n
+(core_in_reset) the register is held in reset, and at the first edge after
+release bus_addr is still 0 (spi_slave.v, line 91), which does not select
+CTRL. The enable makes a difference only where test_mode or scan_en
+(gate_test) forces the gate on, and no functional run can raise them, since
+scan_en shifts the chains of the netlist. The design is left as it is.

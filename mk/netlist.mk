@@ -76,8 +76,9 @@ check-bist-netlist-cases: $(NETSIM)/netlist.f
 		$(call netsim_must_fail,a stuck read data bit in u_lane2.u_es,$(NETSIM)/cases/bist_stuck.log,^.*macro 2 (u_lane2.u_es): done 1$(comma) fail 1)
 
 # The testbench with its checks inside the chip (tb/probe_tb.sv): the lane 1 to 3 and upper clock gates
-# still in STS-12, soft resets held for 16 core cycles, and counters preloaded near their maximum. The
-# kit's cell models stand in for the RTL's kit cells, as in a netlist.
+# still in STS-12, soft resets held for 16 core cycles, the replace-bit gate of tx_toh still until the
+# replace bits are cleared after rst_n, and counters preloaded near their maximum. The kit's cell models
+# stand in for the RTL's kit cells, as in a netlist.
 PROBE_RUNS := sts12 resets saturation
 PROBE_BENCH := tb/pji_chip_tb.sv tb/probe_tb.sv
 
@@ -125,6 +126,12 @@ check-bench-cases: $(NETSIM)/probe_rtl.f
 	$(call fault_run,fault_counter_wraps,$(PROBE_BENCH),probe_tb,saturation,saturation: counter 24[0-9] is)
 	$(call fault_run,fault_tx_lane3_test_pin,$(PROBE_BENCH),probe_tb,sts12,u_cg_tx_lane\[3\] clocks in STS-12)
 	$(call fault_run,fault_rx_stretch_bit,$(PROBE_BENCH),probe_tb,resets,u_rst_rx_core reset held .* less than 16 core cycles)
+	$(call fault_run,fault_los_clean_inverted,tb/pji_chip_tb.sv,pji_chip_tb,los,LOS in frame [0-9]* after the first of 6 line pauses)
+	$(call fault_run,fault_lane3_read_hold,tb/pji_chip_tb.sv,pji_chip_tb,pointer,NDFs after the overflow did not point at a J1)
+	$(call fault_run,fault_lane1_phase_no_reset,tb/pji_chip_tb.sv,pji_chip_tb,pointer,SLOT_TX\[1\] .* while the transmit path is held in reset)
+	$(call fault_run,fault_replace_read_in_clear,$(PROBE_BENCH),probe_tb,sts12,u_cg_replace_bits clocks while the replace bits are cleared)
+	$(call fault_run,fault_los_reacquire_late,tb/pji_chip_tb.sv,pji_chip_tb,los,SLOT_TX\[[0-9]*\] .* not in re-acquire during LOS)
+	$(call fault_run,fault_los_pending_kept,tb/pji_chip_tb.sv,pji_chip_tb,los,SLOT_TX\[5\] .* with a command pending during LOS)
 	timeout 900 $(call unit_sim,$(NETSIM)/probe_rtl.f,tb/pji_chip_tb.sv,pji_chip_tb,$(BENCH_CASES)/saturation_alone.log,+test=saturation); \
 		if grep -q 'no counter was preloaded' $(BENCH_CASES)/saturation_alone.log; then \
 		echo "pass: test=saturation without tb/probe_tb.sv fails"; else echo "FAIL: test=saturation ran without its preload"; exit 1; fi
