@@ -12,7 +12,7 @@ given in the specification, and the pins and registers in the interface
 document.
 
 Figures below that come from a layout name their run. They were measured on
-the layout of release 1.0 in the run rel1 (README, targets and results).
+the layout of release 1.0 in the run rel3 (README, targets and results).
 
 Die and bond pads
 -----------------
@@ -147,30 +147,30 @@ pad and the east side two of each. No supply pad is on the south side. The
 card must feed every supply pad. Sign-off's IR analysis took all five VDD and
 all five VSS pads as sources.
 
-Static IR drop at full-load power is 0.34% on VDD (4.06 mV) and 0.29% on VSS
-(3.5 mV), against the specification's 2% at 1.25 times full-load power,
-which is 1.6% at full-load power. These are sign-off's figures of rel1 at the
-typical corner with the 187.8 mW of the full-load workload. They leave out the
+Static IR drop at full-load power is 0.35% on VDD (4.15 mV) and 0.29% on VSS
+(3.45 mV), against the specification's 2% at 1.25 times full-load power,
+which is 1.6% at full-load power. These are sign-off's figures of rel3 at the
+typical corner with the 190.6 mW of the full-load workload. They leave out the
 pads' own current, and IOVDD and IOVSS were not analysed.
 
 Power
 -----
 
 The table gives power at the three workloads of the specification, from
-``make check-power`` on the netlist and SPEF of the rel1 layout, at the
+``make check-power`` on the netlist and SPEF of the rel3 layout, at the
 typical corner, over 250 us of each testbench run. The pads' figure includes
 switching the 10 pF board load that the constraints put on every output.
 
 ===========  ==============  ===========  ========  ===========  =====
 workload     standard cells  SRAM macros  pads      cells ratio  limit
 ===========  ==============  ===========  ========  ===========  =====
-full load    104.23 mW       8.76 mW      94.64 mW  reference
-idle         11.60 mW        0.00 mW      10.58 mW  11.1%        15%
-STS-12       37.85 mW        2.28 mW      31.71 mW  36.3%        40%
+full load    107.08 mW       8.76 mW      94.64 mW  reference
+idle         12.19 mW        0.00 mW      10.58 mW  11.4%        15%
+STS-12       38.61 mW        2.28 mW      31.71 mW  36.1%        40%
 ===========  ==============  ===========  ========  ===========  =====
 
 The ratio is the standard cells' power against theirs at full load. STS-12
-is within its limit. Sign-off's power check of rel1 reads 187.8 mW for the
+is within its limit. Sign-off's power check of rel3 reads 190.6 mW for the
 whole full-load run, 86.6 mW of it in the pads.
 
 Clocks
@@ -328,7 +328,7 @@ chain  scan in      scan out     clock       stages
 7      rx_data[28]  tx_data[28]  tx_ref_clk  60
 =====  ===========  ===========  ==========  ======
 
-The stages were traced through the netlist of the rel1 layout by
+The stages were traced through the netlist of the rel3 layout by
 ``make check-scan-shift``, which also shifted every chain on that netlist
 from a random start. The longest chain takes 2,440 shift cycles, 122 us at
 20 MHz. The SRAM
@@ -363,7 +363,7 @@ bit m  macro          owner that must be stopped first
 The selected groups run together. By the specification a run takes about
 5,130 core cycles (45 us) for the elastic stores, the replacement and capture
 stores and the counter store, and 2,570 for the sequence table. In the
-simulation of the rel1 netlist (``make check-bist-netlist``) all eight macros
+simulation of the rel3 netlist (``make check-bist-netlist``) all eight macros
 passed, and bist_busy was 1 for 51.9 us with all of them selected.
 
 BIST leaves the tested macros' contents unspecified. Afterwards software must:

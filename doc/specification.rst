@@ -850,8 +850,8 @@ cells and about 1,346,000 um2 of standard cells, so the core width was fixed
 at (1,346,000 + 659,121) / 0.52 / 3,337.74 = 1,155.36 um on the 0.48 um site
 grid. The die is 1,155.36 + 2 x 355 = 1,865.36 um wide and
 1,865.36 x 4,050 um = 7.55 mm2, an outline that the limits hold as a goal.
-With eight sequence engines the netlist has 1,308,705 um2 of cells, so the
-same core starts at 51.0% utilization. The north row's 8 pads use 640 of its
+With eight sequence engines the netlist of release 1.0 has 1,309,534 um2 of
+cells, so the same core starts at 51.1% utilization. The north row's 8 pads use 640 of its
 1,225 um between corners.
 
 The requirements describe a die about four times as tall as it is wide. The

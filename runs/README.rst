@@ -41,11 +41,18 @@ rel1                   shift repair    +0.94   0         +0.10    n/a       n/a 
 rel1                   global route    -0.17   -3.34     +0.08    0         n/a   n/a
 rel1                   ECO             -0.22   -4.73     +0.08    0         0     n/a
 rel1                   final           -0.09   -0.71     -0.46    0         0     2,426,158 (1)
+rel3 (68d542f)         placement       +0.89   0         -0.58    0.099     none  2,243,350 (1)
+rel3                   clock tree      -0.28   -15.72    +0.10    n/a       n/a   2,393,492 (1)
+rel3                   shift repair    +0.94   0         +0.10    n/a       n/a   n/a
+rel3                   global route    -0.28   -15.08    +0.09    0 (2)     n/a   n/a
+rel3                   ECO             -0.38   -22.27    +0.09    0         0     n/a
+rel3                   final           -0.10   -0.40     -0.03    0         0     2,430,362 (1)
 =====================  ==============  ======  ========  =======  ========  ====  ===========
 
-(1) Design area with the macros, as ``report_design_area`` gives it (63% and
-64% of the core). (2) 599 gcell edges go over the adjusted capacity by 858
-tracks, all of which have free tracks, so no edge overflows.
+(1) Design area with the macros, as ``report_design_area`` gives it (58% to
+64% of the core). (2) 599 gcell edges in 3ad4afb and 495 in rel3 go over the
+adjusted capacity, by 858 and 603 tracks, all of which have free tracks, so
+no edge overflows.
 
 The final stage's hold figure is read at the slow corner alone on plain
 tables; sign-off, which reads every corner on its own extraction, is the
@@ -66,10 +73,12 @@ Records:
   by clock net before and after.
 
 ``signoff.csv`` is written by ``signoff run signoff/pji_chip.toml --record``
-(now the recording run rec1 in ``signoff_runs.rst``, which replaced full4's);
-its ``record`` check holds later runs to these figures within 2%, as it held
-the release run rel1.
+(now the recording run rec2 in ``signoff_runs.rst``, which replaced rec1's
+after the re-acquire change of the RTL); its ``record`` check holds later runs
+to these figures within 2%, as it held the release run rel3.
 
 ``pji_chip_placed.png`` and ``pji_chip_placed_paths.rpt`` are written by
 ``make image`` from the current placement, and ``pji_chip_routed.png`` by
-``make image-final`` from the final layout.
+``make image-final`` from the final layout. The committed ones show rel3's
+layout (drawn from a build of the same flow inputs, whose final DEF is
+rel3's, byte for byte).

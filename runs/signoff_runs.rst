@@ -141,3 +141,132 @@ again in rel1's folder, ``check-clocks`` and ``check-clocks-cases`` passed
 (the placed layout now fails with 1 cell against at least 1,837 for 14,696
 sinks) and ``scripts/pending_rows.py`` passed on the updated results. The
 hand-off stage of rel1 ran with the read-back fix of 354197e.
+
+The release run rel2 repeated rel1 on a clean checkout of cfbc24b, which
+holds both fixes, with an empty build folder. Its flow built rel1's DEF byte
+for byte, its sign-off gave rel1's figures, and sign-off, the own checks and
+the hand-off all passed in 117 minutes:
+
+::
+
+    PASS  lvs          26 of 26 items passed, 4017 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pji_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    HANDOFF PASS: build/handoff
+    sign-off exit 0, own checks exit 0, hand-off exit 0
+
+Re-acquire at LOS
+-----------------
+
+A check added to test=los after rel2 had started reads SLOT_TX of every slot
+while LOS is held by line pauses, with a command pending on slot 5. The
+transmit clocks of rel1's RTL stop on the edge after LOS, before the slots
+see the re-acquire request, so every slot still read as running (the fault
+case that restores the old gate enable gives the same message). With the
+gate passing one more edge, the slots entered re-acquire, but the pending
+command stayed, since only the slot's next decision clears it:
+
+::
+
+    check failed: los: SLOT_TX[0] 00005123 not in re-acquire during LOS
+    check failed: los: SLOT_TX[5] 0009551b with a command pending during LOS
+
+Commit 5341044 makes both changes: the transmit gate passes one more edge
+after tx_reacquire rises, and any re-acquire request clears a pending
+command at once.
+The layout changed with it, so the recording run rec2 (``--record --only
+bench,size,placement,routing,power,slack,constrained,exceptions,sdc`` on the
+build of 4160d7f) wrote a new ``runs/signoff.csv``, committed as 68d542f with
+the port timing table of the integration notes from the same layout.
+
+==================  ==============  ==============
+figure              rec1            rec2
+==================  ==============  ==============
+synthesized cells   77,908          78,146
+setup slack         +0.868 ns       +0.833 ns
+hold slack          +0.081 ns       +0.123 ns
+full-load power     187.8 mW        190.6 mW
+signal wire         6.43 m          6.47 m
+==================  ==============  ==============
+
+The release run rel3 was ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of 68d542f with an empty build folder. Its flow built the same DEF
+as the build that rec2 read, byte for byte, and its sign-off took 70
+minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1769 s
+    PASS  mutants      2 of 2 items passed, 1789 s
+    PASS  lvs          26 of 26 items passed, 4183 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pji_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+===========================  =========  ===========================================
+Check                        Verdict    Figure
+===========================  =========  ===========================================
+design, size, structure      pass       78,146 cells synthesized
+bench, coverage              pass       8 runs, line_mbps 2488.4; 98.3% of lines,
+                                        97.1% of branches
+mutants                      pass       27 of 30 over all modules, 18 of 20 in
+                                        control logic (two more equivalent)
+gatesim                      pass       16 of 16 runs on the final netlist
+equiv, rtl                   pass
+crossings, constrained       pass       1,068 crossings
+slack, corners               pass       setup +0.833 ns, hold +0.123 ns
+clocks, electrical, sdc      pass
+exceptions                   pass       24 exceptions over 21,426 endpoints
+placement, macros, grid      pass       99,742 placed cells
+routing, antenna             pass       6.47 m of signal wire
+parasitics, power, ir        pass       190.6 mW at full load; drop 0.35% on
+                                        VDD, 0.29% on VSS
+drc                          pass       main rules and density; 1,030 Pad.fR
+                                        markers inside the kit's black boxes
+                                        noted, not counted
+lvs                          pass       26 of 26 items, 70 minutes
+goals                        pass       die 7,554,708 um2, at most 7,554,710
+record                       pass       16 figures within 2% of rec2
+===========================  =========  ===========================================
+
+========  ==============  ===========  ==========
+Mode      Corner          Setup ns     Hold ns
+========  ==============  ===========  ==========
+func      slow            +0.833       +0.393
+func      typical         +2.574       +0.230
+func      fast            +2.954       +0.123
+shift     slow            +2.230       +0.393
+shift     typical         +4.275       +0.230
+shift     fast            +5.457       +0.123
+========  ==============  ===========  ==========
+
+The mutant survivors are those that the design review analyses: 18, 20 and
+28 over all modules, 96 and 107 in control logic. Not run, as before: the
+deck's extra rules.
+
+rel3's ``make final-checks`` found every own check passing but
+``check-clocks``, each with its bad inputs failing as they must. The core_clk
+register skew rose from rel2's 0.376 ns to 0.405 ns, above the 0.39 ns that
+the specification derives from fast-corner hold:
+
+::
+
+    core_clk: insertion at register clock pins 2.672 to 3.077, mean 2.773 (earliest u_core.u_mbist.es_q[61]$_DFF_P_, latest u_core.u_tx_toh.image_q[2]$_DFF_P_)
+    FAIL: core_clk register skew 0.405 ns, at most 0.390
+    core_clk    u_core.u_cg_tx.u_cell   free-running   0.720  rise   563  2.724  3.077  2.762  0.353
+
+The late end is a few of the 563 registers right under u_cg_tx, in tx_toh;
+every other gated subtree of core_clk lies within 2.672 to 2.981 ns.
+Sign-off's hold is +0.123 ns at the fast corner. The miss stands in
+``signoff/pending`` under ``check-clocks``, written after rel3, so rel3's
+own pending step failed on it (exit 2). ``scripts/pending_rows.py`` on rel3's
+results with the row passes, and a second sign-off run with the release bars
+in rel3's folder, with the row in place (``--out
+build/signoff/pending_release``), ended SIGNOFF PASS with 30 checks, as
+rel3's own did:
+
+::
+
+    PASS  lvs          26 of 26 items passed, 4710 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pji_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults

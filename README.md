@@ -21,63 +21,71 @@ signal wiring, without the supply grid.
 
 ## Targets and results
 
-Every figure below but the latency comes from one run, called rel1: `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of commit e664153 with an empty
-build folder. It built the flow to the GDS, ran the whole sign-off with the
-release bars, the project's own checks on the final layout (`make
+Every figure below but the latency comes from one run, called rel3: `make
+signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 68d542f with an
+empty build folder. It built the flow to the GDS, ran the whole sign-off with
+the release bars, the project's own checks on the final layout (`make
 final-checks`) and the hand-off views (`make handoff`). Its sign-off compared
-the figures with `runs/signoff.csv`, which the recording run rec1 wrote on
-commit 7e07169, whose layout is the same (the commits between them change
-only make targets of the checks, documents, tools' notes and the record). Commits after
-e664153 change documents and two checks (354197e and f66ca0a, below). Runs are listed in [runs/README.rst](runs/README.rst).
+the figures with `runs/signoff.csv`, which the recording run rec2 wrote on the
+same layout (commit 4160d7f, whose flow inputs are those of 68d542f). Commits
+after 68d542f change documents, the layout pictures and `signoff/pending`
+only. Runs are listed
+in [runs/README.rst](runs/README.rst).
 
-The release run rel1 ended SIGNOFF PASS with the release bars: 30 checks
-passed, among them record (every recorded figure within 2% of rec1) and goals
+The release run rel3 ended SIGNOFF PASS with the release bars: 30 checks
+passed, among them record (every recorded figure within 2% of rec2) and goals
 (the die area), and frozen, rebuilt, levels and faults had nothing to judge.
-`signoff/pending` holds no row. Its log excerpt is in
-[runs/signoff_runs.rst](runs/signoff_runs.rst).
+Of the project's own checks on the final layout, one missed: the core_clk
+register skew, 0.405 ns against 0.39 ns (Open below), which stands in
+`signoff/pending` under `check-clocks`; sign-off takes no part in that row.
+rel3's `make signoff` ended with exit 2 on its pending step, since the row
+was written after it. A second sign-off run with the release bars in rel3's folder, with
+the row in place, also ended SIGNOFF PASS with 30 checks, and
+`scripts/pending_rows.py` passes on rel3's own-check results with the row. The
+log excerpts are in [runs/signoff_runs.rst](runs/signoff_runs.rst).
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), 0.26 ns setup uncertainty, 5% OCV | setup met in func and shift at the slow, typical and fast corners; worst slack +0.868 ns (func, slow corner), shift +1.920 ns | sign-off slack, rel1 |
-| line clocks | 77.76 MHz (12.86 ns), 0.39 ns | met, in the same figure | sign-off slack, rel1 |
-| hold | 0.05 ns uncertainty, every corner | met in both modes at three corners, worst slack +0.081 ns (fast corner) | sign-off slack, rel1 |
-| receive and transmit ports | 1.0 to 5.1 ns in, 1.0 to 6.4 ns out against the pins, 10 pF | met; skew at the port registers passes | sign-off slack and clocks, rel1 |
-| crossings and asynchronous inputs | bounded within 8 ns | every crossing listed and bounded | sign-off crossings and constrained, rel1 |
-| shift mode | 20 MHz, same port budgets | met at three corners | sign-off slack, rel1 |
-| slew, load, fanout | the libraries' limits; pads at 10 pF within their tables | pass, 19 of 19 items; the 34 pad pins that face the board are held to their delay tables' range | sign-off electrical, rel1 |
-| static IR drop | 1.6% at full-load power | 0.34% on VDD (4.06 mV), 0.29% on VSS (3.5 mV); the pads' own current left out | sign-off ir, rel1 |
-| routing | Metal1 to Metal5 for signals, no marker | pass: no router marker, no open or short, antennas pass (6.43 m of signal wire) | sign-off routing and antenna, rel1 |
-| DRC | the kit's deck with density, no waiver | pass: main rules and density, no marker outside the kit's black boxes (the bond pad against its I/O cell gives 1,030 Pad.fR markers inside them, which sign-off notes); the extra rules are left out at a release of this size | sign-off drc, rel1 |
-| LVS | clean | pass, 26 of 26 items (the kit's pads, bond pads and SRAMs compared at their pins) | sign-off lvs, rel1 |
-| equivalence | final netlist equal to the RTL | pass, with scan_en and test_mode at 0 | sign-off equiv and rtl, rel1 |
-| gate-level simulation | every bench run on the final netlist | pass, 16 of 16 runs | sign-off gatesim, rel1 |
-| testbench | every run passes | 8 of 8 runs pass in Verilator | sign-off bench, rel1 |
-| coverage | 90% of lines and branches | 98.3% of lines, 97.1% of branches | sign-off coverage, rel1 |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 over all modules (90%) and 15 of 20 in control logic (75%); survivors under Open | sign-off mutants, rel1 |
-| throughput | at least 2,488 Mb/s | 2,488.4 Mb/s (test=workload) | sign-off bench, rel1 |
-| latency | at most 14 core cycles | 12 from the read completing a word, at most 14 from a byte's first-bit read, at all 32 and 8 offsets | `make test-latency` on commit e664153's RTL (same RTL as rel1) |
-| cells | sign-off's limit of 64,000, synthesis at most 1.5 times that; about 32,000 estimated | 77,908 cells synthesized; 100,182 standard cells in the final layout | sign-off size, rel1; `build/flow/final/final.log` |
-| die area | at most 7,554,710 um2 (goal of the limits) | 7,554,708 um2 (1,865.36 x 4,050 um) | sign-off goals, rel1 |
-| starting utilization | 52% | 51.0% in the core fixed at RTL freeze for 52% (1,155.36 x 3,337.74 um); eight engines took 1.3% of the cells away | `make check-floorplan`, rel1 |
-| flops behind clock gates | at least 90% | 95.39% (14,565 of 15,269) | `make check-gating` on the final netlist, rel1 |
-| standard-cell power | idle at most 15%, STS-12 at most 40% of full load | idle 11.1% (11.60 of 104.23 mW), STS-12 36.3% (37.85 mW); by clock net in `build/power/pji_chip/power_report.rst` | `make check-power` and `make power-report` on the final netlist and SPEF, rel1 |
-| SRAM enables | none at idle but the counter store's SPI reads; lane 1 to 3 stores never in STS-12 | pass: at idle only the counter store's port B, for SPI reads, in the window; the lane 1 to 3 stores never enabled in STS-12 | `make check-sram-enables`, rel1 |
-| scan | eight chains, rx_data[4k] to tx_data[4k], one clock each | shifted through on the final netlist from a random start: 574, 2,439, 2,439, 2,440, 2,439, 2,439, 2,439 and 60 stages | `make check-scan-shift`, rel1 |
-| memory BIST | passes on all eight macros in final-netlist simulation | passes, eight macros done without a fail in 51.9 us, from a random start | `make check-bist-netlist`, rel1 |
-| four-state reset | no control output unknown after reset | passes: 37 clock-gate enables and tx_clk, spi_miso, tx_data known for 357.2 us after reset, 133 registers read known over SPI, with random words and with zeros on the receive bus | `make check-xprop-netlist` and `check-xprop-netlist-zeros`, rel1 |
-| clock trees | core_clk register skew at most 0.39 ns at the slow corner (derived in the specification) | 0.376 ns (2.277 to 2.653 ns); rx_clk 0.058 ns, tx_ref_clk 0.048 ns; port registers 0.052 and 0.047 ns against 0.25 | `make check-clocks` on the final DEF and SPEF, rel1 |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 violations | `make check-tm2` on the final GDS, rel1 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all built and read back: the GDS by KLayout, the LEF and the Liberty models of three corners by OpenROAD, the netlist with each corner's SPEF and both SDCs in timing runs; ten bad inputs fail the read-back | `make handoff`, rel1 |
+| core clock | 115 MHz (8.695 ns), 0.26 ns setup uncertainty, 5% OCV | setup met in func and shift at the slow, typical and fast corners; worst slack +0.833 ns (func, slow corner), shift +2.230 ns | sign-off slack, rel3 |
+| line clocks | 77.76 MHz (12.86 ns), 0.39 ns | met, in the same figure | sign-off slack, rel3 |
+| hold | 0.05 ns uncertainty, every corner | met in both modes at three corners, worst slack +0.123 ns (fast corner) | sign-off slack, rel3 |
+| receive and transmit ports | 1.0 to 5.1 ns in, 1.0 to 6.4 ns out against the pins, 10 pF | met; skew at the port registers passes | sign-off slack and clocks, rel3 |
+| crossings and asynchronous inputs | bounded within 8 ns | every crossing listed and bounded | sign-off crossings and constrained, rel3 |
+| shift mode | 20 MHz, same port budgets | met at three corners | sign-off slack, rel3 |
+| slew, load, fanout | the libraries' limits; pads at 10 pF within their tables | pass, 19 of 19 items; the 34 pad pins that face the board are held to their delay tables' range | sign-off electrical, rel3 |
+| static IR drop | 1.6% at full-load power | 0.35% on VDD (4.15 mV), 0.29% on VSS (3.45 mV); the pads' own current left out | sign-off ir, rel3 |
+| routing | Metal1 to Metal5 for signals, no marker | pass: no router marker, no open or short, antennas pass (6.47 m of signal wire) | sign-off routing and antenna, rel3 |
+| DRC | the kit's deck with density, no waiver | pass: main rules and density, no marker outside the kit's black boxes (the bond pad against its I/O cell gives 1,030 Pad.fR markers inside them, which sign-off notes); the extra rules are left out at a release of this size | sign-off drc, rel3 |
+| LVS | clean | pass, 26 of 26 items (the kit's pads, bond pads and SRAMs compared at their pins) | sign-off lvs, rel3 |
+| equivalence | final netlist equal to the RTL | pass, with scan_en and test_mode at 0 | sign-off equiv and rtl, rel3 |
+| gate-level simulation | every bench run on the final netlist | pass, 16 of 16 runs | sign-off gatesim, rel3 |
+| testbench | every run passes | 8 of 8 runs pass in Verilator | sign-off bench, rel3 |
+| coverage | 90% of lines and branches | 98.3% of lines, 97.1% of branches | sign-off coverage, rel3 |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 over all modules (90%) and 18 of 20 in control logic (90%, two more equivalent); survivors under Open | sign-off mutants, rel3 |
+| throughput | at least 2,488 Mb/s | 2,488.4 Mb/s (test=workload) | sign-off bench, rel3 |
+| latency | at most 14 core cycles | 12 from the read completing a word, at most 14 from a byte's first-bit read, at all 32 and 8 offsets | `make test-latency` on the RTL of 5341044 (same RTL as rel3) |
+| cells | sign-off's limit of 64,000, synthesis at most 1.5 times that; about 32,000 estimated | 78,146 cells synthesized; 99,742 standard cells in the final layout | sign-off size, rel3; `build/flow/final/final.log` |
+| die area | at most 7,554,710 um2 (goal of the limits) | 7,554,708 um2 (1,865.36 x 4,050 um) | sign-off goals, rel3 |
+| starting utilization | 52% | 51.1% in the core fixed at RTL freeze for 52% (1,155.36 x 3,337.74 um); eight engines took 1.3% of the cells away | `make check-floorplan`, rel3 |
+| flops behind clock gates | at least 90% | 95.39% (14,565 of 15,269) | `make check-gating` on the final netlist, rel3 |
+| standard-cell power | idle at most 15%, STS-12 at most 40% of full load | idle 11.4% (12.19 of 107.08 mW), STS-12 36.1% (38.61 mW); by clock net in `build/power/pji_chip/power_report.rst` | `make check-power` and `make power-report` on the final netlist and SPEF, rel3 |
+| SRAM enables | none at idle but the counter store's SPI reads; lane 1 to 3 stores never in STS-12 | pass: at idle only the counter store's port B, for SPI reads, in the window; the lane 1 to 3 stores never enabled in STS-12 | `make check-sram-enables`, rel3 |
+| scan | eight chains, rx_data[4k] to tx_data[4k], one clock each | shifted through on the final netlist from a random start: 574, 2,439, 2,439, 2,440, 2,439, 2,439, 2,439 and 60 stages | `make check-scan-shift`, rel3 |
+| memory BIST | passes on all eight macros in final-netlist simulation | passes, eight macros done without a fail in 51.9 us, from a random start | `make check-bist-netlist`, rel3 |
+| four-state reset | no control output unknown after reset | passes: 37 clock-gate enables and tx_clk, spi_miso, tx_data known for 357.2 us after reset, 133 registers read known over SPI, with random words and with zeros on the receive bus | `make check-xprop-netlist` and `check-xprop-netlist-zeros`, rel3 |
+| clock trees | core_clk register skew at most 0.39 ns at the slow corner (derived in the specification) | **missed**: 0.405 ns (2.672 to 3.077 ns), pending; rx_clk 0.071 ns, tx_ref_clk 0.080 ns; port registers 0.068 and 0.041 ns against 0.25 | `make check-clocks` on the final DEF and SPEF, rel3 |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 violations | `make check-tm2` on the final GDS, rel3 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all built and read back: the GDS by KLayout, the LEF and the Liberty models of three corners by OpenROAD, the netlist with each corner's SPEF and both SDCs in timing runs; ten bad inputs fail the read-back | `make handoff`, rel3 |
 
 ## Status
 
 RTL freeze was declared at commit 13b9b66 and the core width fixed there.
-Three RTL changes followed, each with its reason in its commit: eight
+Four RTL changes followed, each with its reason in its commit: eight
 sequence engines by the specification's sizing rule, clock gates on rarely
 written registers and on the idle counter lanes for the STS-12 power target,
-and the receive FIFO's first write after reset, which the four-state check
-found.
+the receive FIFO's first write after reset, which the four-state check
+found, and re-acquire at LOS before the transmit clock stops (5341044), which
+a new SLOT_TX check of test=los found.
 
 Closed:
 
@@ -96,36 +104,46 @@ Closed:
 - The self-checking testbench (eight runs, written from the specification):
   the full-load workload with six slots on each engine and eight programs at
   once, STS-12 with all twelve slots, LOF clearing after 24 frames in frame,
-  counter saturation, B3_MASK turned off in traffic, and probes of the lane
-  clocks in STS-12 and of the soft-reset hold length (`make check-probes`).
+  counter saturation, B3_MASK turned off in traffic, LOS held over line
+  pauses with SLOT_TX read during it, NDFs after a store overflow checked
+  against the J1, SLOT_TX read during a held transmit reset, and probes of
+  the lane clocks in STS-12, of the soft-reset hold length and of the
+  replace-bit clear after rst_n (`make check-probes`).
 - The layout of the full chip from `make signoff`: floorplan, scan, placement,
   reset and scan_en trees, root clock gates on the core_clk trunks, clock
   trees, shift-mode repair, routing on Metal1 to Metal5, antenna repair, the
   ECO stage on extracted wires, fillers, metal fill, seal ring and the merged
   GDS.
-- STS-12 power at 36% of full load and core_clk skew within its derived
-  limit ([runs/clock_gating_closure.rst](runs/clock_gating_closure.rst)).
+- STS-12 power at 36% of full load
+  ([runs/clock_gating_closure.rst](runs/clock_gating_closure.rst)). The
+  core_clk skew met its derived limit in rel1 and rel2 but not in rel3
+  (below).
 - The hand-off views (`make handoff`) and the integration notes with the pad
   table and port timing written from the layout.
 
-In rel1 `make signoff` ended with exit 2. Sign-off passed and the hand-off
-views were built and read back, but one own check missed: the no-tree case of
-`check-clocks-cases` no longer failed, because the clock report took the
-placed layout's lone inverter before the falling-edge registers for a core_clk
-tree. Commit f66ca0a asks a tree for at least one cell for every eight sinks,
-the Liberty fanout limit; `check-clocks` and `check-clocks-cases` then passed
-in rel1's folder, and with them every own check on the final layout (`make
-final-checks`, each with the bad inputs it must fail), so `signoff/pending`
-holds no row. The hand-off read-back had failed first on its annotation
-check, since sign-off's SPEF leaves out the 75 nets from the ports to their
-pad cells; commit 354197e lists those nets in a note, and rel1's hand-off
-stage ran with it (`make handoff handoff-cases` passed, ten bad inputs
-failing). Both fixes are to checks; the design and its views are unchanged.
+The first release run rel1 (commit e664153) passed sign-off, but `make
+signoff` ended with exit 2. The no-tree case of `check-clocks-cases` no
+longer failed, because the clock report took the placed layout's lone
+inverter before the falling-edge registers for a core_clk tree, and the
+hand-off read-back failed on sign-off's SPEF, which leaves out the 75 nets
+from the ports to their pad cells. Commit f66ca0a asks a tree for at least
+one cell for every eight sinks (the Liberty fanout limit), and 354197e lists
+those nets in a note. The release run rel2 on a clean checkout of cfbc24b,
+with both fixes, passed sign-off, every own check and the hand-off (exit 0)
+with rel1's layout and figures. rel3 repeats that run after the re-acquire
+change of the RTL ([runs/signoff_runs.rst](runs/signoff_runs.rst)).
 
 Open:
 
-- Size: synthesis gives 77,908 cells, 2.4 times the estimate of 32,000, and
-  the final layout holds 100,182 standard cells. The lanes' per-slot state
+- core_clk skew: 0.405 ns in rel3 against the specification's 0.39 ns, so
+  `check-clocks` misses and stands in `signoff/pending`. The registers right
+  under u_cg_tx reach 2.724 to 3.077 ns (the latest in tx_toh), while every
+  other subtree lies within 2.672 to 2.981 ns. Sign-off's hold, from which
+  the limit is derived, passes at every corner (+0.123 ns at the fast one).
+  The layout of rel1 and rel2 had 0.376 ns; the layout after the re-acquire
+  change was not rebalanced within this release.
+- Size: synthesis gives 78,146 cells, 2.4 times the estimate of 32,000, and
+  the final layout holds 99,742 standard cells. The lanes' per-slot state
   and the overhead units hold most of it; the engine count moves it by under
   1% ([runs/first_synthesis.rst](runs/first_synthesis.rst)). Sign-off's size
   limit passes.
@@ -133,12 +151,13 @@ Open:
   is wide; it is 2.17 times. The pad rows fix the height at 4,050 um and the
   703 um counter store keeps the core at least 743 um wide, so no die with
   these macros exceeds 2.79 (specification, pad ring and die).
-- Mutants: sign-off still counts three survivors over all modules. The lane 3
-  test pin inverted and rx_stretch bit 2 stuck at 0 change nothing at the
-  ports; the probes outside sign-off catch both (`make check-probes`). Lane
-  1's s1_empty without reset can change nothing at all (design review).
-  The survivors in control logic (tx_toh init_read, los_detect clean, the
-  register bank's write_q and two more) were not analysed.
+- Mutants: sign-off still counts three survivors over all modules and two in
+  control logic, all analysed in the design review. The lane 3 test pin
+  inverted, rx_stretch bit 2 stuck at 0 and tx_toh's init_read during the
+  replace-bit clear change nothing at the ports; the probes outside sign-off
+  catch all three (`make check-probes`). Lane 1's s1_empty without reset and
+  the register bank's write_q stuck at 1 as the enable of
+  capture_continuous can change nothing in function.
 - The probes' netlist runs (`make check-probes-netlist`) are not part of the
   final checks: from a random start the simulator runs the netlist at plain
   pace, and their 3 ms runs pass the time limit.
@@ -151,6 +170,15 @@ Open:
   ([doc/integration.rst](doc/integration.rst)).
 - Weaknesses of the own checks: the SRAM-enable rule for idle covers the
   measured 250 us window only; the netlist runs start memories unknown.
+- Weaknesses of the testbench: SLOT_TX during LOS is read only in STS-48
+  without groups, only for a LOS from line pauses (not from zero data or a
+  stopped rx_clk), from the second frame of the LOS on, and with one pending
+  command; nothing checks that this command is not carried out after the
+  LOS. The LOS check's catch of los_detect's clean inverted depends on the
+  parity of the cycle count between framing patterns, so the mutant could
+  escape it by chance (one in 64 if the six pauses were independent trials;
+  each simulation repeats exactly for its seed). STS-48 recovery from
+  re-acquire is checked in test=pointer only.
 
 ## Building and testing
 
