@@ -98,8 +98,9 @@ Open
 
 These items stay open in 1.0, each with its figure and cause:
 
-- core_clk skew: 0.405 ns against 0.39 ns, because the registers right
-  under u_cg_tx arrive late in this layout; the tree was not rebalanced
+- core_clk skew: 0.405 ns against 0.39 ns, because two leaf buffers under
+  u_cg_tx, which clock the 16 image_q registers of tx_toh, arrive 0.09 ns
+  after every other register in this layout; the tree was not rebalanced
   after the re-acquire change.
 - Size: 78,146 cells synthesized and 99,742 placed standard cells against
   the estimate of about 32,000, because the lanes' per-slot state and the

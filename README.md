@@ -137,8 +137,11 @@ Open:
 
 - core_clk skew: 0.405 ns in rel3 against the specification's 0.39 ns, so
   `check-clocks` misses and stands in `signoff/pending`. The registers right
-  under u_cg_tx reach 2.724 to 3.077 ns (the latest in tx_toh), while every
-  other subtree lies within 2.672 to 2.981 ns. Sign-off's hold, from which
+  under u_cg_tx reach 2.724 to 3.077 ns, while every other subtree lies
+  within 2.672 to 2.981 ns. The late ones are the 16 image_q registers of
+  tx_toh on two leaf buffers of that tree (3.069 to 3.077 ns, read from the
+  same layout's SPEF at the slow corner); the next latest register arrives
+  at 2.981 ns, so balancing those two leaves is the fix. Sign-off's hold, from which
   the limit is derived, passes at every corner (+0.123 ns at the fast one).
   The layout of rel1 and rel2 had 0.376 ns; the layout after the re-acquire
   change was not rebalanced within this release.
