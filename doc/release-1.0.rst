@@ -17,8 +17,12 @@ The release run rel3, ``make signoff SIGNOFF_ARGS=--release`` on a clean
 checkout of 68d542f with an empty build folder, ended SIGNOFF PASS with the
 release bars: 30 checks passed, and frozen, rebuilt, levels and faults had
 nothing to judge. Its figures agreed within 2% with the record that the
-recording run rec2 wrote on the same layout (``runs/signoff.csv``). Release
-1.0 is therefore signed off. The runs are described in the run records
+recording run rec2 wrote on the same layout (``runs/signoff.csv``).
+Sign-off passed, but one of the project's own checks missed (core_clk
+skew, below), so release 1.0 is not signed off. A design is signed off only
+when one ``make signoff`` run gives SIGNOFF PASS at every level and every own
+check passes. The skew is closed by an ECO in release 1.1
+(``doc/release-1.1.rst``). The runs are described in the run records
 (sign-off runs).
 
 ==========================  ==========================================================

@@ -235,10 +235,14 @@ Mode      Corner          Setup ns     Hold ns
 func      slow            +0.833       +0.393
 func      typical         +2.574       +0.230
 func      fast            +2.954       +0.123
-shift     slow            +2.230       +0.393
+shift     slow            +2.191       +0.393
 shift     typical         +4.275       +0.230
-shift     fast            +5.457       +0.123
+shift     fast            +5.413       +0.123
 ========  ==============  ===========  ==========
+
+The shift setup figures are sign-off's figures for the mode, which include
+the output path to spi_miso. An earlier version of this table gave the
+register-path item of rec2's report instead (+2.230 ns and +5.457 ns).
 
 The mutant survivors are those that the design review analyses: 18, 20 and
 28 over all modules, 96 and 107 in control logic. Not run, as before: the

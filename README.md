@@ -41,12 +41,14 @@ register skew, 0.405 ns against 0.39 ns (Open below), which stands in
 rel3's `make signoff` ended with exit 2 on its pending step, since the row
 was written after it. A second sign-off run with the release bars in rel3's folder, with
 the row in place, also ended SIGNOFF PASS with 30 checks, and
-`scripts/pending_rows.py` passes on rel3's own-check results with the row. The
-log excerpts are in [runs/signoff_runs.rst](runs/signoff_runs.rst).
+`scripts/pending_rows.py` passes on rel3's own-check results with the row.
+Sign-off passed, but because of the skew miss release 1.0 is not signed
+off. The skew is closed as an ECO in release 1.1. The log excerpts are in
+[runs/signoff_runs.rst](runs/signoff_runs.rst).
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), 0.26 ns setup uncertainty, 5% OCV | setup met in func and shift at the slow, typical and fast corners; worst slack +0.833 ns (func, slow corner), shift +2.230 ns | sign-off slack, rel3 |
+| core clock | 115 MHz (8.695 ns), 0.26 ns setup uncertainty, 5% OCV | setup met in func and shift at the slow, typical and fast corners; worst slack +0.833 ns (func, slow corner), shift +2.191 ns | sign-off slack, rel3 |
 | line clocks | 77.76 MHz (12.86 ns), 0.39 ns | met, in the same figure | sign-off slack, rel3 |
 | hold | 0.05 ns uncertainty, every corner | met in both modes at three corners, worst slack +0.123 ns (fast corner) | sign-off slack, rel3 |
 | receive and transmit ports | 1.0 to 5.1 ns in, 1.0 to 6.4 ns out against the pins, 10 pF | met; skew at the port registers passes | sign-off slack and clocks, rel3 |
