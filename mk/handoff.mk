@@ -3,7 +3,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 3
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_LAYOUT := $(BUILD)/final
+HANDOFF_LAYOUT ?= $(BUILD)/final
 INTEGRATION_DOC := doc/integration.rst
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -20,7 +20,11 @@ corner_memories.typ := typ_1p20V_25C
 corner_memories.fast := fast_1p32V_m55C
 corner_libraries = $(foreach cells,$(corner_cells.$(1)),$(PLATFORM_LIB)/$(cells).lib) \
 	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(corner_memories.$(1)).lib)
+pad_library = $(PLATFORM_LIB)/$(filter sg13g2_io_%,$(corner_cells.$(1))).lib
+
+# the core supply at the corner's voltage and its ground at 0, every other supply at the pad library's value
 HANDOFF_VOLTAGES := slow 1.08 typ 1.2 fast 1.32
+HANDOFF_CORE_SUPPLIES := VDD VSS
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/pji_chip.gds $(HANDOFF_DIR)/pji_chip.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pji_chip_$(corner).lib $(HANDOFF_DIR)/pji_chip_$(corner).spef) \
@@ -34,6 +38,13 @@ HANDOFF_TIMING_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff-check-timin
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/MANIFEST
 	$(MAKE) handoff-check HANDOFF_DIR=$(HANDOFF_DIR)
+
+# A stale GDS_OUT is streamed again from GDS_DEF, so for a layout other than the flow's both must be given.
+ifneq ($(filter handoff $(HANDOFF_DIR)/%,$(MAKECMDGOALS)),)
+ifneq ($(abspath $(GDS_DEF)),$(abspath $(HANDOFF_LAYOUT)/pji_chip.def))
+$(error GDS_DEF=$(GDS_DEF) is not the hand-off layout's DEF $(HANDOFF_LAYOUT)/pji_chip.def)
+endif
+endif
 
 # files that the final stages wrote, taken as they are
 $(HANDOFF_DIR)/pji_chip.gds: $(GDS_OUT)
@@ -78,6 +89,7 @@ $(HANDOFF_DIR)/pji_chip_%.lib: $(HANDOFF_LAYOUT)/pji_chip.def $(HANDOFF_DIR)/pji
 		scripts/handoff_views.tcl
 	HANDOFF_CORNER=$* HANDOFF_LIBERTY_FILES="$(call corner_libraries,$*)" HANDOFF_DB=$(HANDOFF_LAYOUT)/pji_chip.odb \
 		HANDOFF_SDC=$(HANDOFF_DIR)/logs/model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/pji_chip_$*.spef HANDOFF_LIBERTY=$@.new \
+		HANDOFF_PAD_LIBERTY=$(call pad_library,$*) HANDOFF_CORE_SUPPLIES='$(HANDOFF_CORE_SUPPLIES)' \
 		$(call layout_views,scripts/handoff_views.tcl,$(HANDOFF_DIR)/logs/model_$*.log)
 	mv $@.new $@
 
@@ -93,6 +105,8 @@ handoff-check: handoff-check-views $(HANDOFF_TIMING_CHECKS) handoff-check-shift 
 handoff-check-views:
 	@mkdir -p $(HANDOFF_DIR)/logs
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_VOLTAGES='$(HANDOFF_VOLTAGES)' \
+		HANDOFF_CORE_SUPPLIES='$(HANDOFF_CORE_SUPPLIES)' \
+		HANDOFF_PAD_LIBERTIES='$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call pad_library,$(corner)))' \
 		HANDOFF_TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef HANDOFF_DEF=$(HANDOFF_LAYOUT)/pji_chip.def \
 		openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_check_views.tcl \
 		> $(HANDOFF_DIR)/logs/check_views.log 2>&1; \
@@ -133,7 +147,7 @@ pad-table: $(HANDOFF_LAYOUT)/pji_chip.def
 port-timing: $(HANDOFF_DIR)/pji_chip_slow.lib $(HANDOFF_DIR)/pji_chip_fast.lib $(HANDOFF_DIR)/pji_chip_func.sdc
 	python3 scripts/port_timing.py $(word 1,$^) $(word 2,$^) --sdc $(word 3,$^) --doc $(INTEGRATION_DOC)
 
-# a deleted view, a truncated model, a port missing from a model, a cut SPEF, a cut GDS and stale tables,
-# each of which the read-back must fail
+# a deleted view, a truncated model, a port missing from a model, a pad supply at the core voltage or
+# missing from a voltage map, a cut SPEF, a cut GDS and stale tables, each of which the read-back must fail
 handoff-cases:
 	tests/cases/handoff_cases.sh $(HANDOFF_DIR)/cases $(HANDOFF_DIR) '$(MAKE)' $(BOND_PAD_LEF)

@@ -99,6 +99,7 @@ verdict [expr {[llength $die] == 2 && abs($width - $die_width) < 0.001 && abs($h
 
 set signal_pins {}
 set supply_pins {}
+set supply_types {}
 set empty_pins {}
 foreach mterm [$master getMTerms] {
     set shapes 0
@@ -110,6 +111,7 @@ foreach mterm [$master getMTerms] {
     }
     if {[$mterm getSigType] in {POWER GROUND}} {
         lappend supply_pins "[$mterm getName] ($shapes)"
+        dict set supply_types [$mterm getName] [$mterm getSigType]
     } else {
         lappend signal_pins [$mterm getName]
     }
@@ -188,6 +190,67 @@ foreach corner $corners {
     verdict [string is double -strict $period] "$corner: core_clk minimum period $period ns"
     if {[string is double -strict $period]} {
         lappend periods $period
+    }
+
+    # every supply pin of the abstract in the voltage map, the core's at the corner's voltage and the
+    # others at the pad library's
+    set pad_library [dict get $::env(HANDOFF_PAD_LIBERTIES) $corner]
+    set pad_voltages {}
+    set handle [open $pad_library]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*voltage_map\s*\(\s*"?(\w+)"?\s*,\s*([0-9.eE+-]+)\s*\)} $line -> name value]} {
+            dict set pad_voltages [string toupper $name] $value
+        }
+    }
+    close $handle
+
+    set voltage_map {}
+    set pg_pins {}
+    set pg_pin ""
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*voltage_map\s*\(\s*"?(\w+)"?\s*,\s*([^)\s]+)\s*\)} $line -> name value]} {
+            dict set voltage_map $name $value
+        }
+        regexp {^\s*pg_pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pg_pin
+        if {[regexp {^\s*voltage_name\s*:\s*"?(\w+)"?\s*;} $line -> name]} {
+            dict set pg_pins $pg_pin $name
+        }
+    }
+    close $handle
+    verdict [expr {[dict size $voltage_map] > 0}] "$corner: voltage map of [dict size $voltage_map] supplies"
+
+    foreach supply [dict keys $supply_types] {
+        if {$supply in $::env(HANDOFF_CORE_SUPPLIES) && [dict get $supply_types $supply] eq "GROUND"} {
+            set expected 0
+            set source "core ground"
+        } elseif {$supply in $::env(HANDOFF_CORE_SUPPLIES)} {
+            set expected [dict get $::env(HANDOFF_VOLTAGES) $corner]
+            set source "the corner's core voltage"
+        } elseif {[dict exists $pad_voltages [string toupper $supply]]} {
+            set expected [dict get $pad_voltages [string toupper $supply]]
+            set source $pad_library
+        } else {
+            verdict 0 "$corner: $supply has a voltage in $pad_library"
+            continue
+        }
+        if {![dict exists $pg_pins $supply]} {
+            verdict 0 "$corner: $supply is a pg_pin of the model"
+            continue
+        }
+        set name [dict get $pg_pins $supply]
+        if {![dict exists $voltage_map $name]} {
+            verdict 0 "$corner: $supply ($name) is in the voltage map"
+            continue
+        }
+        set value [dict get $voltage_map $name]
+        verdict [expr {[string is double -strict $value] && abs($value - $expected) < 0.001}] \
+            "$corner: $supply at $value V in the voltage map, expected $expected V ($source)"
+    }
+    foreach name [lsort -unique [concat [dict keys $voltage_map] [dict keys $pg_pins]]] {
+        if {![dict exists $supply_types $name]} {
+            verdict 0 "$corner: $name of the model is a supply pin of the LEF"
+        }
     }
 }
 

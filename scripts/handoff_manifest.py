@@ -7,7 +7,7 @@ import sys
 
 parser = argparse.ArgumentParser(description="manifest of the hand-off folder")
 parser.add_argument("folder")
-parser.add_argument("--layout", required=True, help="folder of the final stage")
+parser.add_argument("--layout", required=True, help="folder of the layout handed over, with its DEF, database and netlist")
 parser.add_argument("--gds", required=True, help="GDS of the GDS stage")
 parser.add_argument("--router", required=True, help="name of the tool that runs the layout stages")
 parser.add_argument("--corners", required=True)
@@ -44,27 +44,29 @@ changes = [line for line in git("status", "--porcelain").splitlines() if line.st
 tree = "clean" if not changes else f"dirty, {len(changes)} files changed or not committed"
 router = arguments.router
 corners = arguments.corners.split()
+layout = arguments.layout.rstrip("/")
+layout_stage = os.path.basename(layout)
 
 views = [
-    ("GDS", "pji_chip.gds", "gds", f"flow/gds.py (KLayout: cells, seal ring, fill) from the final DEF, copied from {arguments.gds}"),
-    ("LEF", "pji_chip.lef", "final", f"{router} write_abstract_lef on the final database (scripts/handoff_abstract.tcl)"),
+    ("GDS", "pji_chip.gds", "gds", f"flow/gds.py (KLayout: cells, seal ring, fill), copied from {arguments.gds}"),
+    ("LEF", "pji_chip.lef", layout_stage, f"{router} write_abstract_lef on {layout}/pji_chip.odb (scripts/handoff_abstract.tcl)"),
 ]
 for corner in corners:
-    views.append(("Liberty", f"pji_chip_{corner}.lib", "final",
-                  f"{router} write_timing_model, {corner} corner alone, func SDC without set_driving_cell "
-                  f"(scripts/handoff_views.tcl)"))
-views.append(("netlist", "pji_chip.v", "final", f"{router} write_verilog in flow/final.tcl, copied"))
+    views.append(("Liberty", f"pji_chip_{corner}.lib", layout_stage,
+                  f"{router} write_timing_model on {layout}/pji_chip.odb, {corner} corner alone, func SDC without "
+                  f"set_driving_cell, pad supplies at the pad library's voltages (scripts/handoff_views.tcl)"))
+views.append(("netlist", "pji_chip.v", layout_stage, f"copied from {layout}/pji_chip.v"))
 for corner in corners:
     views.append(("SPEF", f"pji_chip_{corner}.spef", "sign-off",
                   f"sign-off's extraction at the {corner} corner, copied from {arguments.signoff}/parasitics"))
-views.append(("SDC", "pji_chip_func.sdc", "final", "constraints/pji_chip_func.sdc, with which the final stage timed"))
+views.append(("SDC", "pji_chip_func.sdc", layout_stage, "constraints/pji_chip_func.sdc, with which the layout was timed"))
 views.append(("SDC", "pji_chip_shift.sdc", "shift-repair", "constraints/pji_chip_shift.sdc, with which the shift repair stage and sign-off timed shift"))
 
 lines = [
     "pji_chip hand-off views",
     "",
     f"commit {commit}, working tree {tree}",
-    f"layout {arguments.layout}",
+    f"layout {layout}",
     "",
 ]
 width = max(len(view[1]) for view in views)
@@ -84,6 +86,6 @@ lines += [
 for _, name, _, _ in views:
     lines.append(f"{digest(os.path.join(arguments.folder, name))}  {name}")
 for name in ("pji_chip.def", "pji_chip.odb"):
-    path = os.path.join(arguments.layout, name)
+    path = os.path.join(layout, name)
     lines.append(f"{digest(path)}  {path}")
 print("\n".join(lines))

@@ -66,6 +66,20 @@ rm "$case/pji_chip_fast.lib"
 sed 's/^library (pji_chip_slow)/library (pji_chip_fast)/' "$views/pji_chip_slow.lib" > "$case/pji_chip_fast.lib"
 expect_failure slow_as_fast "^FAIL: fast: nominal voltage 1.08 V" $make handoff-check-views HANDOFF_DIR="$case"
 
+# IOVDD at the core voltage in the slow model, as the writer gives it
+case=$(copy_views iovdd_core_voltage)
+rm "$case/pji_chip_slow.lib"
+sed -E 's/^( *voltage_map *\( *"IOVDD" *, *)[0-9.]+/\11.08/' "$views/pji_chip_slow.lib" > "$case/pji_chip_slow.lib"
+expect_failure iovdd_core_voltage "^FAIL: slow: IOVDD at 1.08 V in the voltage map" \
+    $make handoff-check-views HANDOFF_DIR="$case"
+
+# IOVDD left out of the fast model's voltage map
+case=$(copy_views iovdd_unmapped)
+rm "$case/pji_chip_fast.lib"
+grep -v '^ *voltage_map *( *"IOVDD"' "$views/pji_chip_fast.lib" > "$case/pji_chip_fast.lib"
+expect_failure iovdd_unmapped "^FAIL: fast: IOVDD (IOVDD) is in the voltage map" \
+    $make handoff-check-views HANDOFF_DIR="$case"
+
 # the slow SPEF cut off halfway
 case=$(copy_views truncated_spef)
 rm "$case/pji_chip_slow.spef"
