@@ -14,7 +14,7 @@ PLACE_DENSITY ?= 0.6
 RTL_LIST ?= $(BUILD)/files.txt
 
 .PHONY: check-gating check-gating-cases check-xprop check-xprop-netlist check-xprop-netlist-zeros check-xprop-cases test-latency checks
-.PHONY: all synth floorplan scan place cts shift-repair route eco final final-checks check-pending-rows-cases image-final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
+.PHONY: all synth floorplan scan place cts shift-repair route eco final eco1 eco1-diagnosis image-eco1 final-checks check-pending-rows-cases image-final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
 all: place
 
 # a stage reruns only when the content of its inputs changes
@@ -295,6 +295,46 @@ image-final: $(BUILD)/final/pji_chip.def
 
 ci: bench place shift check-floorplan check-floorplan-cases checks early equiv
 
+# release 1.1: the clock ECO on the routed database of 1.0, which the stages above still build
+ECO1 := build/eco1
+ECO1_SIGNOFF := signoff/pji_chip_eco1.toml
+ECO1_SCRIPTS := flow/setup.tcl flow/timing.tcl eco/clock_balance.tcl
+ECO1_HANDOFF = HANDOFF_LAYOUT=$(ECO1) GDS_DEF=$(ECO1)/pji_chip.def GDS_OUT=$(ECO1)/pji_chip.gds GDS_WORK=build/gds_eco1 \
+	HANDOFF_SIGNOFF=build/signoff/eco1
+
+$(ECO1)/inputs.sha: $(BUILD)/final/pji_chip.def FORCE
+	$(call hash,$(BUILD)/final/pji_chip.odb $(ECO1_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(ECO1)/pji_chip.def: $(ECO1)/inputs.sha
+	ECO_START=$(BUILD)/final/pji_chip.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
+		$(call layout,eco/clock_balance.tcl,$(@D)/eco.log)
+
+# the hand-off's make, given the ECO's GDS_OUT, builds it by the rule of mk/gds.mk
+ifneq ($(GDS_OUT),$(ECO1)/pji_chip.gds)
+$(ECO1)/pji_chip.gds: $(ECO1)/pji_chip.def flow/gds.py flow/gds_fill.py
+	$(call build_gds,$<,$@,build/gds_eco1)
+endif
+
+eco1: $(ECO1)/pji_chip.def
+
+# the clock paths and the u_cg_tx tree of the late registers, on the database and SPEF of DIAGNOSIS_LAYOUT
+DIAGNOSIS_LAYOUT ?= $(BUILD)/final
+DIAGNOSIS_NETS ?= clknet_8_0_0__3805_ clknet_9_0_0__3805_ clknet_10_0_0__3805_ clknet_leaf_8__3805_ clknet_leaf_9__3805_ \
+	clknet_leaf_10__3805_
+
+eco1-diagnosis: $(DIAGNOSIS_LAYOUT)/pji_chip.def
+	@mkdir -p build/eco1_diagnosis
+	ECO_DB=$(DIAGNOSIS_LAYOUT)/pji_chip.odb ECO_SPEF=$(DIAGNOSIS_LAYOUT)/pji_chip.spef FLOW_SDC=$(FUNC_SDC) \
+		ECO_REGISTERS='u_core.u_tx_toh.image_q[2]$$_DFF_P_' ECO_GATES=u_core.u_cg_tx.u_cell \
+		ECO_NETS='clknet_leaf_8__3805_ clknet_leaf_9__3805_ clknet_leaf_10__3805_' \
+		$(call layout,eco/diagnose.tcl,build/eco1_diagnosis/$(notdir $(DIAGNOSIS_LAYOUT)).log)
+	python3 eco/net_layers.py $< $(DIAGNOSIS_NETS) | tee build/eco1_diagnosis/$(notdir $(DIAGNOSIS_LAYOUT))_layers.log
+
+image-eco1: $(ECO1)/pji_chip.def
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< IMAGE_FILE=$(ECO1)/routed.png IMAGE_RESOLUTION=3 \
+		openroad -exit -no_splash -threads $(THREADS) flow/image.tcl > $(ECO1)/image.log 2>&1
+	convert $(ECO1)/routed.png -resize 60% -colors 32 -strip PNG8:runs/pji_chip_routed.png
+
 # the whole sign-off on the final layout, then the project's own checks of it; the verdict is sign-off's
 FINAL_CHECKS := check-floorplan check-gating check-xprop-netlist check-scan-shift check-bist-netlist check-clocks \
 	check-tm2 check-power check-sram-enables power-report check-xprop-netlist-zeros check-probes
@@ -302,19 +342,21 @@ FINAL_CHECK_CASES := check-floorplan-cases check-gating-cases check-xprop-cases 
 	check-bist-netlist-cases check-clocks-cases check-tm2-cases check-power-cases check-sram-enables-cases \
 	power-report-cases check-bench-cases
 
-FINAL_CHECK_VARS := GATING_NETLIST=$(BUILD)/final/pji_chip.v XPROP_NETLIST=$(BUILD)/final/pji_chip.v \
-	CLOCK_DEF=$(BUILD)/final/pji_chip.def CLOCK_SPEF=$(BUILD)/final/pji_chip.spef NETLIST=$(BUILD)/final/pji_chip.v \
-	SPEF=$(BUILD)/final/pji_chip.spef
+# the layout that the own checks read: the 1.0 database, or the ECO's with FINAL_LAYOUT=$(ECO1)
+FINAL_LAYOUT ?= $(BUILD)/final
+FINAL_CHECK_VARS = GATING_NETLIST=$(FINAL_LAYOUT)/pji_chip.v XPROP_NETLIST=$(FINAL_LAYOUT)/pji_chip.v \
+	CLOCK_DEF=$(FINAL_LAYOUT)/pji_chip.def CLOCK_SPEF=$(FINAL_LAYOUT)/pji_chip.spef NETLIST=$(FINAL_LAYOUT)/pji_chip.v \
+	SPEF=$(FINAL_LAYOUT)/pji_chip.spef TM2_LAYOUT=$(FINAL_LAYOUT)/pji_chip.gds
 
 # Each own check runs alone, and a miss must stand in signoff/pending under the check's target name.
 final-checks: check-pending-rows-cases
-	@mkdir -p $(BUILD)/final
-	@: > $(BUILD)/final/own_checks.new
+	@mkdir -p $(FINAL_LAYOUT)
+	@: > $(FINAL_LAYOUT)/own_checks.new
 	@for target in $(FINAL_CHECKS) $(FINAL_CHECK_CASES); do \
-		$(MAKE) $$target $(FINAL_CHECK_VARS); echo "$$target $$?" >> $(BUILD)/final/own_checks.new; \
+		$(MAKE) $$target $(FINAL_CHECK_VARS); echo "$$target $$?" >> $(FINAL_LAYOUT)/own_checks.new; \
 	done
-	mv $(BUILD)/final/own_checks.new $(BUILD)/final/own_checks.txt
-	python3 scripts/pending_rows.py $(BUILD)/final/own_checks.txt signoff/pending
+	mv $(FINAL_LAYOUT)/own_checks.new $(FINAL_LAYOUT)/own_checks.txt
+	python3 scripts/pending_rows.py $(FINAL_LAYOUT)/own_checks.txt signoff/pending
 
 # a miss without a row, a row on a passing check and an unreadable result, each of which must fail
 check-pending-rows-cases:
@@ -322,10 +364,18 @@ check-pending-rows-cases:
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 7
 
-signoff: $(BUILD)/final/pji_chip.gds
-	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff/full $(SIGNOFF_ARGS); status=$$?; \
-		$(MAKE) final-checks; checks=$$?; \
-		$(MAKE) handoff && $(MAKE) handoff-cases; handoff=$$?; \
-		echo "sign-off exit $$status, own checks exit $$checks, hand-off exit $$handoff"; \
-		[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$handoff -eq 0 ]
+# Both levels are signed off side by side, each in its own folder. The own checks and the hand-off take the
+# ECO's layout, which is the one released.
+signoff: $(BUILD)/final/pji_chip.gds $(ECO1)/pji_chip.gds
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS) > build/signoff/full.log 2>&1 & \
+		level=$$!; \
+		signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/eco1 $(SIGNOFF_ARGS) > build/signoff/eco1.log 2>&1; \
+		eco=$$?; wait $$level; status=$$?; \
+		tail -n 3 build/signoff/full.log build/signoff/eco1.log; \
+		$(MAKE) final-checks FINAL_LAYOUT=$(ECO1); checks=$$?; \
+		$(MAKE) handoff $(ECO1_HANDOFF) && $(MAKE) handoff-cases $(ECO1_HANDOFF); handoff=$$?; \
+		echo "sign-off exit $$status at pji_chip and $$eco at pji_chip_eco1, own checks exit $$checks, hand-off exit $$handoff"; \
+		[ $$status -eq 0 ] && [ $$eco -eq 0 ] && [ $$checks -eq 0 ] && [ $$handoff -eq 0 ]

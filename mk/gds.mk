@@ -5,10 +5,12 @@ GDS_WORK ?= build/gds
 GDS_THREADS ?= 4
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# $(call build_gds,DEF,GDS,WORK_DIR)
+build_gds = mkdir -p $(3) && $(GDS_PYTHON) flow/gds.py --def $(1) --out $(2) --work $(3) --threads $(GDS_THREADS) \
+	> $(3)/gds.log 2>&1; status=$$?; tail -n 14 $(3)/gds.log; exit $$status
+
 $(GDS_OUT): $(GDS_DEF) flow/gds.py flow/gds_fill.py
-	@mkdir -p $(GDS_WORK)
-	$(GDS_PYTHON) flow/gds.py --def $< --out $@ --work $(GDS_WORK) --threads $(GDS_THREADS) > $(GDS_WORK)/gds.log 2>&1; \
-		status=$$?; tail -n 14 $(GDS_WORK)/gds.log; exit $$status
+	$(call build_gds,$<,$@,$(GDS_WORK))
 
 gds: $(GDS_OUT)
 
