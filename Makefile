@@ -264,8 +264,11 @@ checks: check-gating check-gating-cases check-xprop check-xprop-cases check-xpro
 	test-counter-gating-cases
 
 # sign-off of constraints and taps on the placed design
+# The ECO level has the same constraints and netlist up to two clock buffers, and CI places no ECO, so its
+# early run reads the same placement.
 early: $(BUILD)/place/place.def
 	signoff run $(SIGNOFF) --early $< --out build/signoff/early -j $(THREADS)
+	signoff run signoff/pji_chip_eco1.toml --early $< --out build/signoff/early_eco1 -j $(THREADS)
 
 # the last netlist of the flow against the RTL
 equiv: $(BUILD)/place/place.def
