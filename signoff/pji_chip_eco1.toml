@@ -13,7 +13,11 @@ except = ["clkbuf_11_0_0__3805_", "clkbuf_12_0__f__3805_"]
 reason = "clkbuf_11_0_0__3805_ and clkbuf_12_0__f__3805_ are the two clock buffers that the ECO removes from the branch of u_cg_tx to the late image_q registers, whose leaf buffers now hang on clknet_10_0_0__3805_"
 
 # bounds of the planned edit: two clock buffers out, three leaf inputs moved onto one net, fillers in the
-# cleared sites
+# cleared sites; the rerouted nets are that net and the two nets removed with the buffers
+[[goal]]
+figure = "cells_added"
+max = 0
+
 [[goal]]
 figure = "cells_removed"
 max = 2
@@ -28,4 +32,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1
+max = 3
