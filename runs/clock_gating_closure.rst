@@ -50,13 +50,13 @@ core_clk trunks in the middle of the west and east channels with their
 enable registers and their lane, upper and engine gates beside them
 (f7939a3), as the plan places them.
 
-==================  ===============  ===============  ===============
-workload            13b9b66          n8               change
-==================  ===============  ===============  ===============
-full load           106.62 mW        102.07 mW        -4.55 mW
-idle                11.29 mW (10.6%) 11.61 mW (11.4%) +0.32 mW
-STS-12              45.16 mW (42.4%) 36.99 mW (36.2%) -8.17 mW
-==================  ===============  ===============  ===============
+==================  ================  ================  ===============
+workload            13b9b66           n8                change
+==================  ================  ================  ===============
+full load           106.62 mW         102.07 mW         -4.55 mW
+idle                11.29 mW (10.6%)  11.61 mW (11.4%)  +0.32 mW
+STS-12              45.16 mW (42.4%)  36.99 mW (36.2%)  -8.17 mW
+==================  ================  ================  ===============
 
 By clock net in STS-12 (registers and tree, mW):
 

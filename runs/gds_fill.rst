@@ -26,19 +26,19 @@ Figures from the kit's density check on a copy of the routed DEF of commit
 13b9b66, before and after the change (minimum window over the deck's 40
 window positions):
 
-==========  ============  ===========  ==============  =============
-Layer       Global before Global after Min window bef. Min window aft.
-==========  ============  ===========  ==============  =============
-Activ       36.94         37.01        31.59           31.59
-GatPoly     16.54         16.44        13.43           13.43
-Metal1      41.07         46.95        31.81           44.23
-Metal2      39.08         43.16        20.73           33.57
-Metal3      45.35         47.96        24.48           36.19
-Metal4      45.67         48.31        24.05           35.25
-Metal5      46.38         51.19        26.43           41.54
-TopMetal1   46.89         46.93        32.17           32.17
-TopMetal2   46.03         46.81        38.29           39.47
-==========  ============  ===========  ==============  =============
+==========  =============  ============  ================  ================
+Layer       Global before  Global after  Min window bef.   Min window aft.
+==========  =============  ============  ================  ================
+Activ       36.94          37.01         31.59             31.59
+GatPoly     16.54          16.44         13.43             13.43
+Metal1      41.07          46.95         31.81             44.23
+Metal2      39.08          43.16         20.73             33.57
+Metal3      45.35          47.96         24.48             36.19
+Metal4      45.67          48.31         24.05             35.25
+Metal5      46.38          51.19         26.43             41.54
+TopMetal1   46.89          46.93         32.17             32.17
+TopMetal2   46.03          46.81         38.29             39.47
+==========  =============  ============  ================  ================
 
 GatPoly has no window rule. After the change the density check passed with
 no marker, and the main deck's fill, off-grid, seal-ring and pad tables found
