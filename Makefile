@@ -367,18 +367,20 @@ check-pending-rows-cases:
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= $(THREADS)
 
-# Both levels are signed off side by side, each in its own folder. The own checks and the hand-off take the
-# ECO's layout, which is the one released.
+# The two levels are signed off one after the other, since two runs side by side need more than the machine's
+# 47 GB (the second was stopped for memory). The own checks take the ECO's layout, which is the one released,
+# and run beside the first sign-off; the hand-off reads the second one's extraction.
 signoff: $(BUILD)/final/pji_chip.gds $(ECO1)/pji_chip.gds
 	@mkdir -p build/signoff
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS) > build/signoff/full.log 2>&1 & \
 		level=$$!; \
+		$(MAKE) final-checks FINAL_LAYOUT=$(ECO1) > build/signoff/final_checks.log 2>&1; checks=$$?; \
+		wait $$level; status=$$?; \
 		signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/eco1 $(SIGNOFF_ARGS) > build/signoff/eco1.log 2>&1; \
-		eco=$$?; wait $$level; status=$$?; \
-		tail -n 3 build/signoff/full.log build/signoff/eco1.log; \
-		$(MAKE) final-checks FINAL_LAYOUT=$(ECO1); checks=$$?; \
+		eco=$$?; \
+		tail -n 3 build/signoff/full.log build/signoff/eco1.log; grep -E '^(pass|FAIL|pending)' build/signoff/final_checks.log | tail -n 30; \
 		$(MAKE) handoff $(ECO1_HANDOFF) && $(MAKE) handoff-cases $(ECO1_HANDOFF); handoff=$$?; \
 		echo "sign-off exit $$status at pji_chip and $$eco at pji_chip_eco1, own checks exit $$checks, hand-off exit $$handoff"; \
 		[ $$status -eq 0 ] && [ $$eco -eq 0 ] && [ $$checks -eq 0 ] && [ $$handoff -eq 0 ]
