@@ -12,7 +12,9 @@ given in the specification, and the pins and registers in the interface
 document.
 
 Figures below that come from a layout name their run. They were measured on
-the layout of release 1.0 in the run rel3 (README, targets and results).
+the layout of release 1.1, the clock ECO on 1.0's routed database, in the
+run rel4 (README, targets and results). The ECO removed two clock buffers
+inside the core, so the pads, pins and port timing are those of 1.0.
 
 Die and bond pads
 -----------------
@@ -149,7 +151,7 @@ all five VSS pads as sources.
 
 Static IR drop at full-load power is 0.35% on VDD (4.15 mV) and 0.29% on VSS
 (3.45 mV), against the specification's 2% at 1.25 times full-load power,
-which is 1.6% at full-load power. These are sign-off's figures of rel3 at the
+which is 1.6% at full-load power. These are sign-off's figures of rel4 at the
 typical corner with the 190.6 mW of the full-load workload. They leave out the
 pads' own current, and IOVDD and IOVSS were not analysed.
 
@@ -157,20 +159,20 @@ Power
 -----
 
 The table gives power at the three workloads of the specification, from
-``make check-power`` on the netlist and SPEF of the rel3 layout, at the
+``make check-power`` on the netlist and SPEF of the rel4 ECO layout, at the
 typical corner, over 250 us of each testbench run. The pads' figure includes
 switching the 10 pF board load that the constraints put on every output.
 
 ===========  ==============  ===========  ========  ===========  =====
 workload     standard cells  SRAM macros  pads      cells ratio  limit
 ===========  ==============  ===========  ========  ===========  =====
-full load    107.08 mW       8.76 mW      94.64 mW  reference
+full load    107.06 mW       8.76 mW      94.64 mW  reference
 idle         12.19 mW        0.00 mW      10.58 mW  11.4%        15%
-STS-12       38.61 mW        2.28 mW      31.71 mW  36.1%        40%
+STS-12       38.59 mW        2.28 mW      31.71 mW  36.0%        40%
 ===========  ==============  ===========  ========  ===========  =====
 
 The ratio is the standard cells' power against theirs at full load. STS-12
-is within its limit. Sign-off's power check of rel3 reads 190.6 mW for the
+is within its limit. Sign-off's power check of rel4 reads 190.6 mW for the
 whole full-load run, 86.6 mW of it in the pads.
 
 Clocks
@@ -328,7 +330,7 @@ chain  scan in      scan out     clock       stages
 7      rx_data[28]  tx_data[28]  tx_ref_clk  60
 =====  ===========  ===========  ==========  ======
 
-The stages were traced through the netlist of the rel3 layout by
+The stages were traced through the netlist of the rel4 ECO layout by
 ``make check-scan-shift``, which also shifted every chain on that netlist
 from a random start. The longest chain takes 2,440 shift cycles, 122 us at
 20 MHz. The SRAM
@@ -363,7 +365,7 @@ bit m  macro          owner that must be stopped first
 The selected groups run together. By the specification a run takes about
 5,130 core cycles (45 us) for the elastic stores, the replacement and capture
 stores and the counter store, and 2,570 for the sequence table. In the
-simulation of the rel3 netlist (``make check-bist-netlist``) all eight macros
+simulation of the rel4 ECO netlist (``make check-bist-netlist``) all eight macros
 passed, and bist_busy was 1 for 51.9 us with all of them selected.
 
 BIST leaves the tested macros' contents unspecified. Afterwards software must:
@@ -379,11 +381,13 @@ BIST leaves the tested macros' contents unspecified. Afterwards software must:
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final layout into build/handoff
-(``HANDOFF_DIR``), reads each back with the tool that takes it, and checks
-the two generated tables of this document. ``make signoff`` ends with it. The
+``make handoff`` builds the views from a layout folder (``HANDOFF_LAYOUT``,
+1.0's final layout unless set) into build/handoff (``HANDOFF_DIR``), reads
+each back with the tool that takes it, and checks the two generated tables of
+this document. ``make signoff`` ends with it, on the layout of the clock ECO
+(``HANDOFF_LAYOUT=build/eco1``), which is the layout of release 1.1. The
 folder's MANIFEST names the commit, whether the working tree was clean, and
-the stage and step that wrote each file, with its SHA-256.
+the layout folder and step that wrote each file, with its SHA-256.
 
 =====================  ============================================  ==========================================================
 view                   files                                         read back
@@ -393,7 +397,8 @@ GDS                    pji_chip.gds                                  KLayout: on
 LEF abstract           pji_chip.lef                                  OpenROAD: outline equal to the die, a pin with shapes for
                                                                      every port, supply pins with shapes, blockages
 Liberty models         pji_chip_slow.lib, pji_chip_typ.lib,          OpenROAD: every port a pin with a timing arc, but the two
-                       pji_chip_fast.lib                             test pins that the SDC holds at 0, each corner's own voltage
+                       pji_chip_fast.lib                             test pins that the SDC holds at 0, VDD at the corner's core
+                                                                     voltage, IOVDD and IOVSS at the pad library's
 scan-inserted netlist  pji_chip.v                                    OpenROAD: timed with each SPEF and the func SDC
 SPEF                   pji_chip_slow.spef, pji_chip_typ.spef,        OpenROAD: every net with a load annotated at each corner
                        pji_chip_fast.spef
@@ -406,8 +411,10 @@ libraries loaded, from the func SDC without set_driving_cell lines, and with
 that corner's SPEF. The SPEF files are the sign-off run's own extraction of
 each corner, on which its timing was read. It leaves out the 75 nets from a
 port to its pad cell's pad pin, which are the bond pads' own metal, so a timer
-reading them takes those nets without wire. The models give IOVDD the core
-voltage in their voltage maps, while the pads' supply is 3.3 V.
+reading them takes those nets without wire. The voltage map of each model
+gives VDD the corner's core voltage and IOVDD the value of that corner's pad
+Liberty (3.0, 3.3 and 3.6 V at the slow, typical and fast corners), and the
+read-back fails on any other value.
 
 Open items
 ----------

@@ -11,52 +11,61 @@ global routes in the routing stage and on extracted wires from the ECO stage
 on. The final stage reports plain slow-corner timing. Area is that of the
 standard cells.
 
-=====================  ==============  ======  ========  =======  ========  ====  ===========
-Run                    Stage           WNS ns  TNS ns    Hold ns  Overflow  DRC   Area um2
-=====================  ==============  ======  ========  =======  ========  ====  ===========
-channel blockages      placement       -12.55  -4,216    not read 0.099     none  1,590,432
-no channel blockages   placement       +0.61   0         -0.58    0.099     none  1,593,258
-before the reset mux   placement       +0.67   0         -0.57    0.099     none  1,628,585
-bed75db, func          placement       +0.70   0         -0.58    0.099     none  1,625,015
-bed75db, shift         placement       -3.65   -3,724    -0.58    0.099     none  1,625,015
-trees only             clock tree      -10.98  n/a       +0.10    n/a       n/a   n/a
-resets on Metal4-5     clock tree      -0.09   -0.30     +0.10    n/a       n/a   n/a
-cb33b39                final           -0.03   -0.04     -0.09    0         0     n/a
-3ad4afb                placement       +0.85   0         -0.57    n/a       none  1,631,391
-3ad4afb                clock tree      -0.07   -0.84     +0.10    n/a       n/a   2,419,470 (1)
-3ad4afb                shift repair    +0.52   0         +0.10    n/a       n/a   n/a
-3ad4afb                global route    -0.14   -5.25     +0.10    0 (2)     n/a   n/a
-3ad4afb                ECO             -0.10   -1.40     +0.09    0         0     n/a
-3ad4afb                final           +0.01   0         -0.14    0         0     2,462,464 (1)
-n8 (6626445)           placement       +0.78   0         -0.58    0.100     none  2,240,587 (1)
-n8                     clock tree      -0.24   -5.11     +0.10    n/a       n/a   2,375,515 (1)
-n8                     global route    -0.59   -30.73    +0.07    0         n/a   n/a
-n8                     final           +0.15   0         -0.09    0         0     2,417,616 (1)
-sk (83c59b4)           clock tree      -0.29   -11.94    +0.09    n/a       n/a   2,391,837 (1)
-sk                     global route    -0.38   -14.69    +0.10    0         n/a   n/a
-sk                     final           +0.00   0         +0.13    0         0     2,451,910 (1)
-rel1 (e664153)         placement       +0.86   0         -0.58    n/a       none  2,240,877 (1)
-rel1                   clock tree      -0.19   -3.27     +0.02    n/a       n/a   2,379,989 (1)
-rel1                   shift repair    +0.94   0         +0.10    n/a       n/a   n/a
-rel1                   global route    -0.17   -3.34     +0.08    0         n/a   n/a
-rel1                   ECO             -0.22   -4.73     +0.08    0         0     n/a
-rel1                   final           -0.09   -0.71     -0.46    0         0     2,426,158 (1)
-rel3 (68d542f)         placement       +0.89   0         -0.58    0.099     none  2,243,350 (1)
-rel3                   clock tree      -0.28   -15.72    +0.10    n/a       n/a   2,393,492 (1)
-rel3                   shift repair    +0.94   0         +0.10    n/a       n/a   n/a
-rel3                   global route    -0.28   -15.08    +0.09    0 (2)     n/a   n/a
-rel3                   ECO             -0.38   -22.27    +0.09    0         0     n/a
-rel3                   final           -0.10   -0.40     -0.03    0         0     2,430,362 (1)
-=====================  ==============  ======  ========  =======  ========  ====  ===========
+====================  ============  ======  ======  ========  ========  ====  =============
+Run                   Stage         WNS ns  TNS ns  Hold ns   Overflow  DRC   Area um2
+====================  ============  ======  ======  ========  ========  ====  =============
+channel blockages     placement     -12.55  -4,216  not read  0.099     none  1,590,432
+no channel blockages  placement     +0.61   0       -0.58     0.099     none  1,593,258
+before the reset mux  placement     +0.67   0       -0.57     0.099     none  1,628,585
+bed75db, func         placement     +0.70   0       -0.58     0.099     none  1,625,015
+bed75db, shift        placement     -3.65   -3,724  -0.58     0.099     none  1,625,015
+trees only            clock tree    -10.98  n/a     +0.10     n/a       n/a   n/a
+resets on Metal4-5    clock tree    -0.09   -0.30   +0.10     n/a       n/a   n/a
+cb33b39               final         -0.03   -0.04   -0.09     0         0     n/a
+3ad4afb               placement     +0.85   0       -0.57     n/a       none  1,631,391
+3ad4afb               clock tree    -0.07   -0.84   +0.10     n/a       n/a   2,419,470 (1)
+3ad4afb               shift repair  +0.52   0       +0.10     n/a       n/a   n/a
+3ad4afb               global route  -0.14   -5.25   +0.10     0 (2)     n/a   n/a
+3ad4afb               ECO           -0.10   -1.40   +0.09     0         0     n/a
+3ad4afb               final         +0.01   0       -0.14     0         0     2,462,464 (1)
+n8 (6626445)          placement     +0.78   0       -0.58     0.100     none  2,240,587 (1)
+n8                    clock tree    -0.24   -5.11   +0.10     n/a       n/a   2,375,515 (1)
+n8                    global route  -0.59   -30.73  +0.07     0         n/a   n/a
+n8                    final         +0.15   0       -0.09     0         0     2,417,616 (1)
+sk (83c59b4)          clock tree    -0.29   -11.94  +0.09     n/a       n/a   2,391,837 (1)
+sk                    global route  -0.38   -14.69  +0.10     0         n/a   n/a
+sk                    final         +0.00   0       +0.13     0         0     2,451,910 (1)
+rel1 (e664153)        placement     +0.86   0       -0.58     n/a       none  2,240,877 (1)
+rel1                  clock tree    -0.19   -3.27   +0.02     n/a       n/a   2,379,989 (1)
+rel1                  shift repair  +0.94   0       +0.10     n/a       n/a   n/a
+rel1                  global route  -0.17   -3.34   +0.08     0         n/a   n/a
+rel1                  ECO           -0.22   -4.73   +0.08     0         0     n/a
+rel1                  final         -0.09   -0.71   -0.46     0         0     2,426,158 (1)
+rel3 (68d542f)        placement     +0.89   0       -0.58     0.099     none  2,243,350 (1)
+rel3                  clock tree    -0.28   -15.72  +0.10     n/a       n/a   2,393,492 (1)
+rel3                  shift repair  +0.94   0       +0.10     n/a       n/a   n/a
+rel3                  global route  -0.28   -15.08  +0.09     0 (2)     n/a   n/a
+rel3                  ECO           -0.38   -22.27  +0.09     0         0     n/a
+rel3                  final         -0.10   -0.40   -0.03     0         0     2,430,362 (1)
+rel4 (b036980)        clock ECO     -0.28   n/a     +0.26     n/a       0     n/a (3)
+====================  ============  ======  ======  ========  ========  ====  =============
 
 (1) Design area with the macros, as ``report_design_area`` gives it (58% to
 64% of the core). (2) 599 gcell edges in 3ad4afb and 495 in rel3 go over the
 adjusted capacity, by 858 and 603 tracks, all of which have free tracks, so
 no edge overflows.
 
-The final stage's hold figure is read at the slow corner alone on plain
-tables; sign-off, which reads every corner on its own extraction, is the
-judge (``first_signoff.rst`` and the README's table).
+(3) The clock ECO of release 1.1 on rel3's final database
+(``clock_eco.rst``), at the slow corner on its own extraction read back from
+its SPEF. The router's timer reads the replace SRAM's clock-to-output 1.03 ns
+longer than sign-off's, which sets that stage's setup figure.
+
+The final stage's figures are read at the slow corner alone on plain tables,
+and, as the stage's log shows (STA-9772 after the extraction), before its
+extraction reaches the timer, so they are timing without wire parasitics.
+The ECO stage's first report has the same fault. Sign-off, which reads every
+corner on its own extraction, is the judge (``first_signoff.rst`` and the
+README's table).
 
 Records:
 
@@ -71,14 +80,18 @@ Records:
   the recording and release runs of release 1.0.
 - ``clock_gating_closure.rst``: STS-12 power and core_clk skew, with the power
   by clock net before and after.
+- ``clock_eco.rst``: the late image_q branch of u_cg_tx in 1.0's layout, its
+  diagnosis and the clock ECO of release 1.1.
 
-``signoff.csv`` is written by ``signoff run signoff/pji_chip.toml --record``
-(now the recording run rec2 in ``signoff_runs.rst``, which replaced rec1's
-after the re-acquire change of the RTL); its ``record`` check holds later runs
-to these figures within 2%, as it held the release run rel3.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``: the
+pji_chip rows by the recording run rec2 in ``signoff_runs.rst``, which
+replaced rec1's after the re-acquire change of the RTL, and the pji_chip_eco1
+rows by the recording run rec3 on the ECO's layout. Its ``record`` check holds
+later runs of each level to these figures within 2%.
 
 ``pji_chip_placed.png`` and ``pji_chip_placed_paths.rpt`` are written by
 ``make image`` from the current placement, and ``pji_chip_routed.png`` by
-``make image-final`` from the final layout. The committed ones show rel3's
-layout (drawn from a build of the same flow inputs, whose final DEF is
-rel3's, byte for byte).
+``make image-eco1`` from the ECO's layout (``make image-final`` draws 1.0's).
+The committed placement picture shows rel3's placement, which the ECO keeps,
+and the routed one the ECO's layout, drawn from a build whose ECO DEF equals
+the one of the release run rel4.

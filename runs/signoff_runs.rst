@@ -274,3 +274,45 @@ rel3's own did:
     PASS  lvs          26 of 26 items passed, 4710 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS pji_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1
+-----------
+
+The recording run rec3 was ``signoff run signoff/pji_chip_eco1.toml
+--record --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc``
+on a development build whose ECO DEF is the release run's, byte for byte. It
+wrote the 14 pji_chip_eco1 rows of ``signoff.csv`` (setup +0.833 ns, hold
++0.091 ns, 190.6 mW, 6.47 m of wire), next to rec2's rows of pji_chip.
+
+A first release run on a clean checkout of 8e1fd99 ran the two levels side
+by side. Sixteen minutes into sign-off the machine ran out of memory and the
+kernel stopped the ECO level's sign-off process (15 GB resident, beside the
+other level's 13 GB and their tools), so the run could not pass and was
+stopped. From b036980 on, ``make signoff`` runs the levels one after the
+other, with the own checks on the ECO's layout beside the first.
+
+The release run rel4 was ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of b036980 with an empty build folder. Its flow rebuilt 1.0's final
+DEF byte for byte equal to rel3's, and the ECO stage wrote the ECO DEF of
+rec3, byte for byte. The two levels ran one after the other, the own checks
+on the ECO's layout beside the first:
+
+::
+
+    PASS  lvs          26 of 26 items passed, 3792 s
+    SIGNOFF PASS pji_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 495 s
+            note: placement: frozen.except allows 2 changes
+    PASS  lvs          26 of 26 items passed, 3604 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pji_chip_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+pji_chip's figures equal rel3's (setup +0.833 ns, hold +0.123 ns, 190.6 mW).
+pji_chip_eco1's differ only in hold at the typical and fast corners (+0.200
+and +0.091 ns), in 99,740 placed cells and in 190.63 mW; the frozen figures
+are cells added 0, removed 2, resized 0, moved 0 and nets rerouted 3. Every
+own check on the ECO's layout passed with its bad inputs, core_clk skew
+0.308 ns among them, and ``signoff/pending`` holds no row. ``make signoff`` ended with exit 0 after 133 minutes, with the hand-off views
+built from the ECO's layout, read back, and its twelve bad inputs failing
+the read-back.

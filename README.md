@@ -10,74 +10,76 @@ corrupted by mask, transport overhead is generated, replaced, passed through
 or captured, and the frame leaves rescrambled on the card's 77.76 MHz
 reference. The same pins carry the card's STM-4 port as STS-12 on lane 0. The
 chip is one flat level in IHP SG13G2 with a 91-pad ring and eight SRAM
-macros, configured over an SPI slave. Release 1.0 is described in
+macros, configured over an SPI slave. Release 1.1, release 1.0 with one
+clock ECO on its routed database, is described in
+[doc/release-1.1.rst](doc/release-1.1.rst), and release 1.0 in
 [doc/release-1.0.rst](doc/release-1.0.rst).
 
 ![routed pji_chip](runs/pji_chip_routed.png)
 
-The picture is the routed layout of release 1.0 (`make image-final`): pads
+The picture is the routed layout of release 1.1 (`make image-eco1`): pads
 with their bond pads, the eight SRAM strips, the standard cells and the
 signal wiring, without the supply grid.
 
 ## Targets and results
 
-Every figure below but the latency comes from one run, called rel3: `make
-signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 68d542f with an
-empty build folder. It built the flow to the GDS, ran the whole sign-off with
-the release bars, the project's own checks on the final layout (`make
-final-checks`) and the hand-off views (`make handoff`). Its sign-off compared
-the figures with `runs/signoff.csv`, which the recording run rec2 wrote on the
-same layout (commit 4160d7f, whose flow inputs are those of 68d542f). Commits
-after 68d542f change documents, the layout pictures and `signoff/pending`
-only. Runs are listed
-in [runs/README.rst](runs/README.rst).
+Every figure below but the latency comes from one run, called rel4: `make
+signoff SIGNOFF_ARGS=--release` on a clean checkout of commit b036980 with an
+empty build folder. It built the flow to 1.0's GDS, the clock ECO on 1.0's
+routed database and its GDS (`make eco1`), ran the whole sign-off with the
+release bars at both levels one after the other (pji_chip on 1.0's layout,
+pji_chip_eco1 on the ECO's), the project's own checks on the ECO's layout
+(`make final-checks FINAL_LAYOUT=build/eco1`) and the hand-off views from
+it (`make handoff`), and ended with exit 0 after 133 minutes. Commits after
+b036980 change documents and the routed picture only. Sign-off compared each level's figures with
+`runs/signoff.csv`: the pji_chip rows from the recording run rec2 and the
+pji_chip_eco1 rows from the recording run rec3 on the same ECO layout. Runs
+are listed in [runs/README.rst](runs/README.rst), and the ECO in
+[runs/clock_eco.rst](runs/clock_eco.rst).
 
-The release run rel3 ended SIGNOFF PASS with the release bars: 30 checks
-passed, among them record (every recorded figure within 2% of rec2) and goals
-(the die area), and frozen, rebuilt, levels and faults had nothing to judge.
-Of the project's own checks on the final layout, one missed: the core_clk
-register skew, 0.405 ns against 0.39 ns (Open below), which stands in
-`signoff/pending` under `check-clocks`; sign-off takes no part in that row.
-rel3's `make signoff` ended with exit 2 on its pending step, since the row
-was written after it. A second sign-off run with the release bars in rel3's folder, with
-the row in place, also ended SIGNOFF PASS with 30 checks, and
-`scripts/pending_rows.py` passes on rel3's own-check results with the row.
-Sign-off passed, but because of the skew miss release 1.0 is not signed
-off. The skew is closed as an ECO in release 1.1. The log excerpts are in
+The release run rel4 ended SIGNOFF PASS with the release bars at both
+levels: pji_chip on 1.0's rebuilt layout (30 checks; frozen, rebuilt, levels
+and faults had nothing to judge) and pji_chip_eco1 on the ECO's layout (31
+checks, among them frozen, goals with the die area and the five bounds of
+the edit, and record within 2% of rec3). Every own check passed on the ECO's
+layout with no row in `signoff/pending`, and the hand-off views were built
+from it and read back. Release 1.1 is therefore signed off; release 1.0,
+whose skew check missed, is not. The sign-off figures in the table are those
+of the pji_chip_eco1 level, and the log excerpts are in
 [runs/signoff_runs.rst](runs/signoff_runs.rst).
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), 0.26 ns setup uncertainty, 5% OCV | setup met in func and shift at the slow, typical and fast corners; worst slack +0.833 ns (func, slow corner), shift +2.191 ns | sign-off slack, rel3 |
-| line clocks | 77.76 MHz (12.86 ns), 0.39 ns | met, in the same figure | sign-off slack, rel3 |
-| hold | 0.05 ns uncertainty, every corner | met in both modes at three corners, worst slack +0.123 ns (fast corner) | sign-off slack, rel3 |
-| receive and transmit ports | 1.0 to 5.1 ns in, 1.0 to 6.4 ns out against the pins, 10 pF | met; skew at the port registers passes | sign-off slack and clocks, rel3 |
-| crossings and asynchronous inputs | bounded within 8 ns | every crossing listed and bounded | sign-off crossings and constrained, rel3 |
-| shift mode | 20 MHz, same port budgets | met at three corners | sign-off slack, rel3 |
-| slew, load, fanout | the libraries' limits; pads at 10 pF within their tables | pass, 19 of 19 items; the 34 pad pins that face the board are held to their delay tables' range | sign-off electrical, rel3 |
-| static IR drop | 1.6% at full-load power | 0.35% on VDD (4.15 mV), 0.29% on VSS (3.45 mV); the pads' own current left out | sign-off ir, rel3 |
-| routing | Metal1 to Metal5 for signals, no marker | pass: no router marker, no open or short, antennas pass (6.47 m of signal wire) | sign-off routing and antenna, rel3 |
-| DRC | the kit's deck with density, no waiver | pass: main rules and density, no marker outside the kit's black boxes (the bond pad against its I/O cell gives 1,030 Pad.fR markers inside them, which sign-off notes); the extra rules are left out at a release of this size | sign-off drc, rel3 |
-| LVS | clean | pass, 26 of 26 items (the kit's pads, bond pads and SRAMs compared at their pins) | sign-off lvs, rel3 |
-| equivalence | final netlist equal to the RTL | pass, with scan_en and test_mode at 0 | sign-off equiv and rtl, rel3 |
-| gate-level simulation | every bench run on the final netlist | pass, 16 of 16 runs | sign-off gatesim, rel3 |
-| testbench | every run passes | 8 of 8 runs pass in Verilator | sign-off bench, rel3 |
-| coverage | 90% of lines and branches | 98.3% of lines, 97.1% of branches | sign-off coverage, rel3 |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 over all modules (90%) and 18 of 20 in control logic (90%, two more equivalent); survivors under Open | sign-off mutants, rel3 |
-| throughput | at least 2,488 Mb/s | 2,488.4 Mb/s (test=workload) | sign-off bench, rel3 |
-| latency | at most 14 core cycles | 12 from the read completing a word, at most 14 from a byte's first-bit read, at all 32 and 8 offsets | `make test-latency` on the RTL of 5341044 (same RTL as rel3) |
-| cells | sign-off's limit of 64,000, synthesis at most 1.5 times that; about 32,000 estimated | 78,146 cells synthesized; 99,742 standard cells in the final layout | sign-off size, rel3; `build/flow/final/final.log` |
-| die area | at most 7,554,710 um2 (goal of the limits) | 7,554,708 um2 (1,865.36 x 4,050 um) | sign-off goals, rel3 |
-| starting utilization | 52% | 51.1% in the core fixed at RTL freeze for 52% (1,155.36 x 3,337.74 um); eight engines took 1.3% of the cells away | `make check-floorplan`, rel3 |
-| flops behind clock gates | at least 90% | 95.39% (14,565 of 15,269) | `make check-gating` on the final netlist, rel3 |
-| standard-cell power | idle at most 15%, STS-12 at most 40% of full load | idle 11.4% (12.19 of 107.08 mW), STS-12 36.1% (38.61 mW); by clock net in `build/power/pji_chip/power_report.rst` | `make check-power` and `make power-report` on the final netlist and SPEF, rel3 |
-| SRAM enables | none at idle but the counter store's SPI reads; lane 1 to 3 stores never in STS-12 | pass: at idle only the counter store's port B, for SPI reads, in the window; the lane 1 to 3 stores never enabled in STS-12 | `make check-sram-enables`, rel3 |
-| scan | eight chains, rx_data[4k] to tx_data[4k], one clock each | shifted through on the final netlist from a random start: 574, 2,439, 2,439, 2,440, 2,439, 2,439, 2,439 and 60 stages | `make check-scan-shift`, rel3 |
-| memory BIST | passes on all eight macros in final-netlist simulation | passes, eight macros done without a fail in 51.9 us, from a random start | `make check-bist-netlist`, rel3 |
-| four-state reset | no control output unknown after reset | passes: 37 clock-gate enables and tx_clk, spi_miso, tx_data known for 357.2 us after reset, 133 registers read known over SPI, with random words and with zeros on the receive bus | `make check-xprop-netlist` and `check-xprop-netlist-zeros`, rel3 |
-| clock trees | core_clk register skew at most 0.39 ns at the slow corner (derived in the specification) | **missed**: 0.405 ns (2.672 to 3.077 ns), pending; rx_clk 0.071 ns, tx_ref_clk 0.080 ns; port registers 0.068 and 0.041 ns against 0.25 | `make check-clocks` on the final DEF and SPEF, rel3 |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 violations | `make check-tm2` on the final GDS, rel3 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all built and read back: the GDS by KLayout, the LEF and the Liberty models of three corners by OpenROAD, the netlist with each corner's SPEF and both SDCs in timing runs; ten bad inputs fail the read-back | `make handoff`, rel3 |
+| core clock | 115 MHz (8.695 ns), 0.26 ns setup uncertainty, 5% OCV | setup met in func and shift at the slow, typical and fast corners; worst slack +0.833 ns (func, slow corner), shift +2.191 ns | sign-off slack, rel4 |
+| line clocks | 77.76 MHz (12.86 ns), 0.39 ns | met, in the same figure | sign-off slack, rel4 |
+| hold | 0.05 ns uncertainty, every corner | met in both modes at three corners, worst slack +0.091 ns (fast corner, the scan link from image_q[6] to spi_rdata_q[6], +0.163 ns in 1.0) | sign-off slack, rel4 |
+| receive and transmit ports | 1.0 to 5.1 ns in, 1.0 to 6.4 ns out against the pins, 10 pF | met; skew at the port registers passes | sign-off slack and clocks, rel4 |
+| crossings and asynchronous inputs | bounded within 8 ns | every crossing listed and bounded | sign-off crossings and constrained, rel4 |
+| shift mode | 20 MHz, same port budgets | met at three corners | sign-off slack, rel4 |
+| slew, load, fanout | the libraries' limits; pads at 10 pF within their tables | pass, 19 of 19 items; the 34 pad pins that face the board are held to their delay tables' range | sign-off electrical, rel4 |
+| static IR drop | 1.6% at full-load power | 0.35% on VDD (4.15 mV), 0.29% on VSS (3.45 mV); the pads' own current left out | sign-off ir, rel4 |
+| routing | Metal1 to Metal5 for signals, no marker | pass: no router marker, no open or short, antennas pass (6.47 m of signal wire) | sign-off routing and antenna, rel4 |
+| DRC | the kit's deck with density, no waiver | pass: main rules and density, no marker outside the kit's black boxes (the bond pad against its I/O cell gives 1,030 Pad.fR markers inside them, which sign-off notes); the extra rules are left out at a release of this size | sign-off drc, rel4 |
+| LVS | clean | pass, 26 of 26 items (the kit's pads, bond pads and SRAMs compared at their pins) | sign-off lvs, rel4 |
+| equivalence | final netlist equal to the RTL | pass, with scan_en and test_mode at 0 | sign-off equiv and rtl, rel4 |
+| gate-level simulation | every bench run on the final netlist | pass, 16 of 16 runs | sign-off gatesim, rel4 |
+| testbench | every run passes | 8 of 8 runs pass in Verilator | sign-off bench, rel4 |
+| coverage | 90% of lines and branches | 98.3% of lines, 97.1% of branches | sign-off coverage, rel4 |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 over all modules (90%) and 18 of 20 in control logic (90%, two more equivalent); survivors under Open | sign-off mutants, rel4 |
+| throughput | at least 2,488 Mb/s | 2,488.4 Mb/s (test=workload) | sign-off bench, rel4 |
+| latency | at most 14 core cycles | 12 from the read completing a word, at most 14 from a byte's first-bit read, at all 32 and 8 offsets | `make test-latency` on the RTL of 5341044 (same RTL as rel4) |
+| cells | sign-off's limit of 64,000, synthesis at most 1.5 times that; about 32,000 estimated | 78,146 cells synthesized; 99,740 standard cells without fillers in the ECO's layout (99,742 in 1.0's) | sign-off size, rel4; components of `build/eco1/pji_chip.def` |
+| die area | at most 7,554,710 um2 (goal of the limits) | 7,554,708 um2 (1,865.36 x 4,050 um) | sign-off goals, rel4 |
+| starting utilization | 52% | 51.1% in the core fixed at RTL freeze for 52% (1,155.36 x 3,337.74 um); eight engines took 1.3% of the cells away | `make check-floorplan` on the placed design, rel4 |
+| flops behind clock gates | at least 90% | 95.39% (14,565 of 15,269) | `make check-gating` on the ECO's netlist, rel4 |
+| standard-cell power | idle at most 15%, STS-12 at most 40% of full load | idle 11.4% (12.19 of 107.06 mW), STS-12 36.0% (38.59 mW); by clock net in `build/power/pji_chip/power_report.rst` | `make check-power` and `make power-report` on the ECO's netlist and SPEF, rel4 |
+| SRAM enables | none at idle but the counter store's SPI reads; lane 1 to 3 stores never in STS-12 | pass: at idle only the counter store's port B, for SPI reads, in the window; the lane 1 to 3 stores never enabled in STS-12 | `make check-sram-enables`, rel4 |
+| scan | eight chains, rx_data[4k] to tx_data[4k], one clock each | shifted through on the ECO's netlist from a random start: 574, 2,439, 2,439, 2,440, 2,439, 2,439, 2,439 and 60 stages | `make check-scan-shift`, rel4 |
+| memory BIST | passes on all eight macros in final-netlist simulation | passes, eight macros done without a fail in 51.9 us, from a random start | `make check-bist-netlist`, rel4 |
+| four-state reset | no control output unknown after reset | passes: 37 clock-gate enables and tx_clk, spi_miso, tx_data known for 357.2 us after reset, 133 registers read known over SPI, with random words and with zeros on the receive bus | `make check-xprop-netlist` and `check-xprop-netlist-zeros`, rel4 |
+| clock trees | core_clk register skew at most 0.39 ns at the slow corner (derived in the specification) | pass: 0.308 ns (2.672 to 2.981 ns; 0.405 ns in 1.0); rx_clk 0.071 ns, tx_ref_clk 0.080 ns; port registers 0.068 and 0.041 ns against 0.25 | `make check-clocks` on the ECO's DEF and SPEF, rel4 |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 violations | `make check-tm2` on the ECO's GDS, rel4 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all built and read back: the GDS by KLayout, the LEF and the Liberty models of three corners by OpenROAD, the netlist with each corner's SPEF and both SDCs in timing runs; IOVDD at each corner's pad voltage; twelve bad inputs fail the read-back | `make handoff` from the ECO's layout, rel4 |
 
 ## Status
 
@@ -117,11 +119,19 @@ Closed:
   ECO stage on extracted wires, fillers, metal fill, seal ring and the merged
   GDS.
 - STS-12 power at 36% of full load
-  ([runs/clock_gating_closure.rst](runs/clock_gating_closure.rst)). The
-  core_clk skew met its derived limit in rel1 and rel2 but not in rel3
-  (below).
-- The hand-off views (`make handoff`) and the integration notes with the pad
-  table and port timing written from the layout.
+  ([runs/clock_gating_closure.rst](runs/clock_gating_closure.rst)).
+- The core_clk skew, which met its derived limit in rel1 and rel2 but not in
+  rel3 (0.405 ns), closed in release 1.1 by a clock ECO on 1.0's routed
+  database: the 16 image_q registers of tx_toh had come 0.09 ns after every
+  other register through two weak buffer stages, and their leaf buffers now
+  hang one stage higher, with those two stages removed (0.308 ns,
+  [runs/clock_eco.rst](runs/clock_eco.rst)). The ECO has its own sign-off
+  level, pji_chip_eco1, whose frozen check holds every other cell and wire
+  of 1.0.
+- The hand-off views (`make handoff`, from the ECO's layout) and the
+  integration notes with the pad table and port timing written from the
+  layout; the Liberty models give IOVDD the pad library's voltage at each
+  corner, and the read-back fails on a wrong one.
 
 The first release run rel1 (commit e664153) passed sign-off, but `make
 signoff` ended with exit 2. The no-tree case of `check-clocks-cases` no
@@ -133,20 +143,14 @@ one cell for every eight sinks (the Liberty fanout limit), and 354197e lists
 those nets in a note. The release run rel2 on a clean checkout of cfbc24b,
 with both fixes, passed sign-off, every own check and the hand-off (exit 0)
 with rel1's layout and figures. rel3 repeats that run after the re-acquire
-change of the RTL ([runs/signoff_runs.rst](runs/signoff_runs.rst)).
+change of the RTL ([runs/signoff_runs.rst](runs/signoff_runs.rst)). Its
+sign-off passed but its skew check missed, so release 1.0 is not signed off.
+A first release run of 1.1 on 8e1fd99 ran the two sign-off levels side by
+side and the second was stopped for memory; rel4 runs them one after the
+other.
 
 Open:
 
-- core_clk skew: 0.405 ns in rel3 against the specification's 0.39 ns, so
-  `check-clocks` misses and stands in `signoff/pending`. The registers right
-  under u_cg_tx reach 2.724 to 3.077 ns, while every other subtree lies
-  within 2.672 to 2.981 ns. The late ones are the 16 image_q registers of
-  tx_toh on two leaf buffers of that tree (3.069 to 3.077 ns, read from the
-  same layout's SPEF at the slow corner); the next latest register arrives
-  at 2.981 ns, so balancing those two leaves is the fix. Sign-off's hold, from which
-  the limit is derived, passes at every corner (+0.123 ns at the fast one).
-  The layout of rel1 and rel2 had 0.376 ns; the layout after the re-acquire
-  change was not rebalanced within this release.
 - Size: synthesis gives 78,146 cells, 2.4 times the estimate of 32,000, and
   the final layout holds 99,742 standard cells. The lanes' per-slot state
   and the overhead units hold most of it; the engine count moves it by under
@@ -169,10 +173,20 @@ Open:
 - Synthesis is set to turn register enables into clock gates but infers none
   (it takes every candidate enable for late or untimed); all gates are the
   RTL's own.
-- The hand-off Liberty models carry no OCV derate and give IOVDD the core
-  voltage, and their writer leaves out the two exceptions on spi_miso; the
-  SPEF from sign-off leaves out the 75 nets from the ports to their pad cells
+- The hand-off Liberty models carry no OCV derate, and their writer leaves
+  out the two exceptions on spi_miso; the SPEF from sign-off leaves out the
+  75 nets from the ports to their pad cells
   ([doc/integration.rst](doc/integration.rst)).
+- The flow's clock trees can leave a weak buffer stage on a long wire, as in
+  1.0. The fix for a later release of the flow (trees from sg13g2_buf_4 and
+  larger only, and the skew check on the flow's own extraction) is written
+  down in [runs/clock_eco.rst](runs/clock_eco.rst) and not applied, since
+  1.0's scripts stay as they are.
+- The flow's final stage, and the first report of its ECO stage, read slack
+  before their extraction reaches the timer, so the runs table's final rows
+  are timing without wire parasitics; sign-off's figures are the judged ones.
+  The router's timer also reads the replace SRAM's clock-to-output 1.03 ns
+  longer than sign-off's at the slow corner.
 - Weaknesses of the own checks: the SRAM-enable rule for idle covers the
   measured 250 us window only; the netlist runs start memories unknown.
 - Weaknesses of the testbench: SLOT_TX during LOS is read only in STS-48
@@ -208,8 +222,9 @@ SG13G2 kit is read from `$PDK_ROOT` and the flow's platform files from
 | `make final-checks` | the project's own checks on the final layout, with their bad inputs; a miss must stand in `signoff/pending` under its target |
 | `make power-report` | standard-cell power by unit, kind and clock net for the three workloads |
 | `make handoff`, `handoff-cases` | the hand-off views in `build/handoff`, each read back, and the bad inputs the read-back must fail |
-| `make signoff` | the flow to GDS, the whole `signoff run` (`SIGNOFF_ARGS=--record` or `--release`), `make final-checks` and `make handoff` |
-| `make image`, `image-final` | the placed and routed pictures in `runs/` |
+| `make eco1`, `eco1-diagnosis` | the clock ECO of release 1.1 on 1.0's routed database into `build/eco1`, and the clock paths and routed layers of the late branch |
+| `make signoff` | the flow to GDS, the ECO and its GDS, the whole `signoff run` at both levels (`SIGNOFF_ARGS=--record` or `--release`), `make final-checks` and `make handoff` on the ECO's layout |
+| `make image`, `image-final`, `image-eco1` | the placed picture and the routed pictures of 1.0 and of the ECO in `runs/` |
 
 Build results go to `build/`, which is never committed.
 
@@ -224,8 +239,9 @@ Build results go to `build/`, which is never committed.
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | the layout scripts, stage by stage, the GDS stage and the picture script |
+| `eco/` | the clock ECO of release 1.1 and its diagnosis scripts |
 | `scripts/` | the project's own checks, reports and hand-off scripts |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration of the two levels, the specification's limits and the pending list (empty in 1.1) |
 | `runs/` | runs table, records, the sign-off record and layout pictures |
 | `mk/` | make rules of the own checks, the GDS stage, power and the hand-off |
 | `tools/` | everything that names the tools, with their versions |
