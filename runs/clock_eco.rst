@@ -89,7 +89,8 @@ branch alone, so the inputs of the three leaf buffers move onto its net
 clknet_10_0_0__3805_, and clkbuf_11_0_0 and clkbuf_12_0__f, which then drive
 nothing, are removed with their nets. One buf_2 stage on 358 um of Metal5 now
 replaces two buffer stages, and no other sink of the tree sees a change.
-Every other cell is held in place. The two cleared sites get ten fillers, and
+No cell is resized or moved, so the stage needs no legalization, and
+check_placement passes on the result. The two cleared sites get ten fillers, and
 only clknet_10_0_0__3805_ is routed again (global route in incremental mode,
 then the detailed router). The detailed router ended with no violation and
 no antenna violation, and a second run of the stage wrote the same DEF, byte
