@@ -14,7 +14,7 @@ PLACE_DENSITY ?= 0.6
 RTL_LIST ?= $(BUILD)/files.txt
 
 .PHONY: check-gating check-gating-cases check-xprop check-xprop-netlist check-xprop-netlist-zeros check-xprop-cases test-latency checks
-.PHONY: all synth floorplan scan place cts shift-repair route eco final eco1 eco1-diagnosis image-eco1 final-checks check-pending-rows-cases image-final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
+.PHONY: all synth floorplan scan place cts shift-repair route eco final final-checks check-pending-rows-cases image-final shift early check-floorplan check-floorplan-cases equiv bench ci signoff image FORCE
 all: place
 
 # a stage reruns only when the content of its inputs changes
@@ -264,11 +264,8 @@ checks: check-gating check-gating-cases check-xprop check-xprop-cases check-xpro
 	test-counter-gating-cases
 
 # sign-off of constraints and taps on the placed design
-# The ECO level has the same constraints and netlist up to two clock buffers, and CI places no ECO, so its
-# early run reads the same placement.
 early: $(BUILD)/place/place.def
 	signoff run $(SIGNOFF) --early $< --out build/signoff/early -j $(THREADS)
-	signoff run signoff/pji_chip_eco1.toml --early $< --out build/signoff/early_eco1 -j $(THREADS)
 
 # the last netlist of the flow against the RTL
 equiv: $(BUILD)/place/place.def
@@ -298,46 +295,6 @@ image-final: $(BUILD)/final/pji_chip.def
 
 ci: bench place shift check-floorplan check-floorplan-cases checks early equiv
 
-# release 1.1: the clock ECO on the routed database of 1.0, which the stages above still build
-ECO1 := build/eco1
-ECO1_SIGNOFF := signoff/pji_chip_eco1.toml
-ECO1_SCRIPTS := flow/setup.tcl flow/timing.tcl eco/clock_balance.tcl
-ECO1_HANDOFF = HANDOFF_LAYOUT=$(ECO1) GDS_DEF=$(ECO1)/pji_chip.def GDS_OUT=$(ECO1)/pji_chip.gds GDS_WORK=build/gds_eco1 \
-	HANDOFF_SIGNOFF=build/signoff/eco1
-
-$(ECO1)/inputs.sha: $(BUILD)/final/pji_chip.def FORCE
-	$(call hash,$(BUILD)/final/pji_chip.odb $(ECO1_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
-
-$(ECO1)/pji_chip.def: $(ECO1)/inputs.sha
-	ECO_START=$(BUILD)/final/pji_chip.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) \
-		$(call layout,eco/clock_balance.tcl,$(@D)/eco.log)
-
-# the hand-off's make, given the ECO's GDS_OUT, builds it by the rule of mk/gds.mk
-ifneq ($(GDS_OUT),$(ECO1)/pji_chip.gds)
-$(ECO1)/pji_chip.gds: $(ECO1)/pji_chip.def flow/gds.py flow/gds_fill.py
-	$(call build_gds,$<,$@,build/gds_eco1)
-endif
-
-eco1: $(ECO1)/pji_chip.def
-
-# the clock paths and the u_cg_tx tree of the late registers, on the database and SPEF of DIAGNOSIS_LAYOUT
-DIAGNOSIS_LAYOUT ?= $(BUILD)/final
-DIAGNOSIS_NETS ?= clknet_8_0_0__3805_ clknet_9_0_0__3805_ clknet_10_0_0__3805_ clknet_leaf_8__3805_ clknet_leaf_9__3805_ \
-	clknet_leaf_10__3805_
-
-eco1-diagnosis: $(DIAGNOSIS_LAYOUT)/pji_chip.def
-	@mkdir -p build/eco1_diagnosis
-	ECO_DB=$(DIAGNOSIS_LAYOUT)/pji_chip.odb ECO_SPEF=$(DIAGNOSIS_LAYOUT)/pji_chip.spef FLOW_SDC=$(FUNC_SDC) \
-		ECO_REGISTERS='u_core.u_tx_toh.image_q[2]$$_DFF_P_' ECO_GATES=u_core.u_cg_tx.u_cell \
-		ECO_NETS='clknet_leaf_8__3805_ clknet_leaf_9__3805_ clknet_leaf_10__3805_' \
-		$(call layout,eco/diagnose.tcl,build/eco1_diagnosis/$(notdir $(DIAGNOSIS_LAYOUT)).log)
-	python3 eco/net_layers.py $< $(DIAGNOSIS_NETS) | tee build/eco1_diagnosis/$(notdir $(DIAGNOSIS_LAYOUT))_layers.log
-
-image-eco1: $(ECO1)/pji_chip.def
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< IMAGE_FILE=$(ECO1)/routed.png IMAGE_RESOLUTION=3 \
-		openroad -exit -no_splash -threads $(THREADS) flow/image.tcl > $(ECO1)/image.log 2>&1
-	convert $(ECO1)/routed.png -resize 60% -colors 32 -strip PNG8:runs/pji_chip_routed.png
-
 # the whole sign-off on the final layout, then the project's own checks of it; the verdict is sign-off's
 FINAL_CHECKS := check-floorplan check-gating check-xprop-netlist check-scan-shift check-bist-netlist check-clocks \
 	check-tm2 check-power check-sram-enables power-report check-xprop-netlist-zeros check-probes
@@ -345,7 +302,7 @@ FINAL_CHECK_CASES := check-floorplan-cases check-gating-cases check-xprop-cases 
 	check-bist-netlist-cases check-clocks-cases check-tm2-cases check-power-cases check-sram-enables-cases \
 	power-report-cases check-bench-cases
 
-# the layout that the own checks read: the 1.0 database, or the ECO's with FINAL_LAYOUT=$(ECO1)
+# the layout that the own checks read
 FINAL_LAYOUT ?= $(BUILD)/final
 FINAL_CHECK_VARS = GATING_NETLIST=$(FINAL_LAYOUT)/pji_chip.v XPROP_NETLIST=$(FINAL_LAYOUT)/pji_chip.v \
 	CLOCK_DEF=$(FINAL_LAYOUT)/pji_chip.def CLOCK_SPEF=$(FINAL_LAYOUT)/pji_chip.spef NETLIST=$(FINAL_LAYOUT)/pji_chip.v \
@@ -369,18 +326,14 @@ check-pending-rows-cases:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-# The two levels are signed off one after the other, since two runs side by side need more than the machine's
-# 47 GB (the second was stopped for memory). The own checks take the ECO's layout, which is the one released,
-# and run beside the first sign-off; the hand-off reads the second one's extraction.
-signoff: $(BUILD)/final/pji_chip.gds $(ECO1)/pji_chip.gds
+# The own checks run beside the sign-off, and the hand-off reads its extraction.
+signoff: $(BUILD)/final/pji_chip.gds
 	@mkdir -p build/signoff
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS) > build/signoff/full.log 2>&1 & \
 		level=$$!; \
-		$(MAKE) final-checks FINAL_LAYOUT=$(ECO1) > build/signoff/final_checks.log 2>&1; checks=$$?; \
+		$(MAKE) final-checks > build/signoff/final_checks.log 2>&1; checks=$$?; \
 		wait $$level; status=$$?; \
-		signoff run $(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/eco1 $(SIGNOFF_ARGS) > build/signoff/eco1.log 2>&1; \
-		eco=$$?; \
-		tail -n 3 build/signoff/full.log build/signoff/eco1.log; grep -E '^(pass|FAIL|pending)' build/signoff/final_checks.log | tail -n 30; \
-		$(MAKE) handoff $(ECO1_HANDOFF) && $(MAKE) handoff-cases $(ECO1_HANDOFF); handoff=$$?; \
-		echo "sign-off exit $$status at pji_chip and $$eco at pji_chip_eco1, own checks exit $$checks, hand-off exit $$handoff"; \
-		[ $$status -eq 0 ] && [ $$eco -eq 0 ] && [ $$checks -eq 0 ] && [ $$handoff -eq 0 ]
+		tail -n 3 build/signoff/full.log; grep -E '^(pass|FAIL|pending)' build/signoff/final_checks.log | tail -n 30; \
+		$(MAKE) handoff && $(MAKE) handoff-cases; handoff=$$?; \
+		echo "sign-off exit $$status, own checks exit $$checks, hand-off exit $$handoff"; \
+		[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$handoff -eq 0 ]

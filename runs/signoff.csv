@@ -13,17 +13,3 @@ pji_chip,setup_slack_ns,0.832722
 pji_chip,synth_cells,78146
 pji_chip,timed_endpoints,83585
 pji_chip,wire_length_um,6.4745e+06
-pji_chip_eco1,bench_line_mbps,2488.4
-pji_chip_eco1,cell_area_um2,1.77121e+06
-pji_chip_eco1,core_area_um2,3.85032e+06
-pji_chip_eco1,die_area_um2,7.55471e+06
-pji_chip_eco1,excepted_endpoints,21426
-pji_chip_eco1,exceptions,24
-pji_chip_eco1,hold_slack_ns,0.090723
-pji_chip_eco1,max_delays_ns,8
-pji_chip_eco1,period_ns,8.695
-pji_chip_eco1,power_mw,190.631
-pji_chip_eco1,setup_slack_ns,0.832705
-pji_chip_eco1,synth_cells,78146
-pji_chip_eco1,timed_endpoints,83585
-pji_chip_eco1,wire_length_um,6.47439e+06
