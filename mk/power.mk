@@ -15,6 +15,11 @@ POWER_TIMEOUT ?= 1200
 POWER_IDLE_LIMIT ?= 0.15
 POWER_STS12_LIMIT ?= 0.40
 
+# ceilings of release 1.2: full load 15% below release 1.1's 107.06 mW, idle and STS-12 no higher than 1.1's
+POWER_FULL_MAX_MW ?= 91.0
+POWER_IDLE_MAX_MW ?= 12.19
+POWER_STS12_MAX_MW ?= 38.59
+
 # an activity file must reach nearly every pin; nets that the simulator merges into a port or a clock are
 # the rest, and the power analysis takes those from the clocks and the driving cells
 POWER_MIN_ANNOTATED ?= 0.99
@@ -60,7 +65,8 @@ $(POWER_BUILD)/%/figures.txt: $(POWER_BUILD)/%/sim.log $(POWER_BUILD)/analysis.s
 		status=$$?; grep -E '^(standard cells|POWER)' $(@D)/power.log; [ $$status -eq 0 ] && test -s $@ && test -s $(@D)/instances.txt
 
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)
-	tclsh scripts/power_ratio.tcl $(POWER_BUILD) $(POWER_IDLE_LIMIT) $(POWER_STS12_LIMIT)
+	tclsh scripts/power_ratio.tcl $(POWER_BUILD) $(POWER_IDLE_LIMIT) $(POWER_STS12_LIMIT) $(POWER_FULL_MAX_MW) \
+		$(POWER_IDLE_MAX_MW) $(POWER_STS12_MAX_MW)
 
 check-sram-enables: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/sim.log)
 	python3 scripts/sram_enables.py $(NETLIST) $(foreach run,$(POWER_RUNS),--$(run) $(POWER_BUILD)/$(run)/sim.log)
@@ -74,7 +80,7 @@ power-report: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)
 power-report-cases: power-report
 	tests/cases/power_report_cases.sh $(POWER_BUILD)/report_cases $(POWER_BUILD) $(NETLIST) $(or $(SPEF),none)
 
-# a limit set too tight, an activity file that names only the ports and a missing one, each of which must fail
+# a ratio limit or a ceiling set too tight, an activity file that names only the ports and a missing one, each of which must fail
 check-power-cases: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)
 	tests/cases/power_cases.sh $(POWER_BUILD)/cases $(firstword $(MAKEFILE_LIST)) $(NETLIST) $(POWER_THREADS)
 

@@ -1,8 +1,14 @@
-if {[llength $argv] != 3} {
-    puts "POWER FAIL: usage: power_ratio.tcl BUILD IDLE_LIMIT STS12_LIMIT"
+if {[llength $argv] != 6} {
+    puts "POWER FAIL: usage: power_ratio.tcl BUILD IDLE_LIMIT STS12_LIMIT FULL_MAX_MW IDLE_MAX_MW STS12_MAX_MW"
     exit 1
 }
-lassign $argv build idle_limit sts12_limit
+lassign $argv build idle_limit sts12_limit full_max idle_max sts12_max
+foreach value [list $idle_limit $sts12_limit $full_max $idle_max $sts12_max] {
+    if {![string is double -strict $value]} {
+        puts "POWER FAIL: limit '$value' is not a number"
+        exit 1
+    }
+}
 
 proc figures {file} {
     if {![file readable $file]} {
@@ -67,8 +73,20 @@ foreach {workload limit} [list idle $idle_limit sts12 $sts12_limit] {
     puts [format "%s: %s/workload standard-cell power %.3f, limit %.3f" $verdict $workload $ratio $limit]
 }
 
+# each run against its own ceiling in mW
+foreach {workload limit} [list workload $full_max idle $idle_max sts12 $sts12_max] {
+    set milliwatts [expr {[dict get $power($workload) standard_cell_w] * 1e3}]
+    if {$milliwatts > $limit} {
+        set verdict FAIL
+        incr failed
+    } else {
+        set verdict pass
+    }
+    puts [format "%s: %s standard-cell power %.3f mW, limit %.2f mW" $verdict $workload $milliwatts $limit]
+}
+
 if {$failed} {
-    puts "POWER FAIL: $failed ratios above their limits"
+    puts "POWER FAIL: $failed figures above their limits"
     exit 1
 }
 puts "POWER PASS"

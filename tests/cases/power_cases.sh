@@ -1,5 +1,5 @@
 #!/bin/bash
-# the power check must fail on a limit set too tight, on an activity file that names only a few ports and on a
+# the power check must fail on a ratio limit or a ceiling set too tight, on an activity file that names only a few ports and on a
 # missing one; arguments: the log folder, the makefile, the netlist and the thread count
 set -uo pipefail
 logs=$1
@@ -32,6 +32,12 @@ workload_power() {
 # idle held to 5% of full load
 make --no-print-directory -f "$makefile" check-power NETLIST="$netlist" POWER_IDLE_LIMIT=0.05 > "$logs/tight_limit.log" 2>&1
 verdict tight_limit $? "^FAIL: idle/workload standard-cell power"
+
+# full load held to 50 mW, and STS-12 to 10 mW
+make --no-print-directory -f "$makefile" check-power NETLIST="$netlist" POWER_FULL_MAX_MW=50 > "$logs/full_ceiling.log" 2>&1
+verdict full_ceiling $? "^FAIL: workload standard-cell power"
+make --no-print-directory -f "$makefile" check-power NETLIST="$netlist" POWER_STS12_MAX_MW=10 > "$logs/sts12_ceiling.log" 2>&1
+verdict sts12_ceiling $? "^FAIL: sts12 standard-cell power"
 
 # four clock and reset ports of the chip, none of its internal nets
 workload_power ports_only tests/cases/power_ports_only.saif
