@@ -83,14 +83,18 @@ $(BUILD)/place/place.def: $(BUILD)/place/inputs.sha
 place: $(BUILD)/place/place.def
 
 # reset and scan trees, clock trees and repair at the slow and fast corners
-CTS_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/pads.tcl flow/trees.tcl flow/test_pins.tcl flow/cts.tcl flow/clock_gates.tcl
+# The stage fails on a weak buffer in a clock tree or on core_clk skew over CLOCK_SKEW_LIMIT on global routes,
+# and then removes its DEF, so that the next stage doesn't start from it.
+CTS_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/pads.tcl flow/trees.tcl flow/test_pins.tcl flow/cts.tcl flow/clock_gates.tcl \
+	flow/clock_skew.tcl tools/timing_aim.tcl
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/place.def FORCE
-	$(call hash,$< $(CTS_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
+	$(call hash,$< $(CTS_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT))
 
 $(BUILD)/cts/cts.def: $(BUILD)/cts/inputs.sha
-	FLOW_IN=$(BUILD)/place FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" \
-		$(call layout,flow/cts.tcl,$(@D)/cts.log)
+	FLOW_IN=$(BUILD)/place FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" FLOW_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		$(call layout,flow/cts.tcl,$(@D)/cts.log); status=$$?; grep -E '^FLOW-' $(@D)/cts.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^FLOW-SKEW core_clk .*: pass$$' $(@D)/cts.log; then rm -f $@; exit 1; fi
 
 cts: $(BUILD)/cts/cts.def
 
@@ -119,7 +123,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/route.odb
 
 # last repairs on extracted wires of the routed database
-ECO_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/test_pins.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/test_pins.tcl flow/eco.tcl tools/timing_aim.tcl
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb FORCE
 	$(call hash,$< $(ECO_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
@@ -131,7 +135,7 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 eco: $(BUILD)/eco/eco.odb
 
 # fillers, checks, extraction and the hand-over files
-FINAL_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/final.tcl
+FINAL_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/final.tcl tools/timing_aim.tcl
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb FORCE
 	$(call hash,$< $(FINAL_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))

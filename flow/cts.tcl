@@ -76,8 +76,12 @@ source flow/clock_gates.tcl
 # The Liberty fanout limit of 8 binds the leaves. Skew is bounded so that the port registers stay in step
 # with their pads, and tightly enough that core_clk keeps within its 0.39 ns once routed: a bound of 0.2 ns
 # ended at 0.44 ns on extracted wires, 0.1 ns at 0.31 ns.
+# Every level, root and leaves included, is built from sg13g2_buf_4 and larger, because a branch of buf_2
+# stages on long Metal5 wires came out 0.2 ns later once routed than estimated.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -buf_list $clock_buffers -root_buf $clock_buffers \
+    -tree_buf $clock_buffers -sink_clustering_buffer $clock_buffers -no_inverters
 set_propagated_clock [all_clocks]
 
 # forwarded transmit clock
@@ -194,3 +198,13 @@ write_db $::env(FLOW_OUT)/cts.odb
 write_def $::env(FLOW_OUT)/cts.def
 write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000
     sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000} $::env(FLOW_OUT)/cts.v
+
+# tree cells and core_clk skew on global routes
+# The placement estimate read 1.0's tree at 0.13 ns of skew where the routed layout had 0.41; global routes
+# read 0.27 ns, with the same late branch. The routes serve this check alone and are not saved.
+global_route
+estimate_parasitics -global_routing
+source flow/clock_skew.tcl
+if {$skew_failures} {
+    exit 1
+}

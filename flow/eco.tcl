@@ -7,7 +7,10 @@ set_propagated_clock [all_clocks]
 set rules $platform/rcx_patterns.rules
 
 # timing on extracted wires, before the repair
+# The timer sees an extraction only once its SPEF is read back, so slack is read after read_spef.
 extract_parasitics -ext_model_file $rules
+write_spef $::env(FLOW_OUT)/before.spef
+read_spef $::env(FLOW_OUT)/before.spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -23,6 +26,8 @@ finish_route
 check_wiring
 
 extract_parasitics -ext_model_file $rules
+write_spef $::env(FLOW_OUT)/eco.spef
+read_spef $::env(FLOW_OUT)/eco.spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min
