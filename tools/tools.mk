@@ -34,6 +34,11 @@ activity_build = mkdir -p $(4) && printf '`verilator_config\ntracing_off -file "
 	timeout $(7) $(SIM_TOOL) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal +define+FUNCTIONAL -Itb --Mdir $(4)/obj \
 	-j $(THREADS) $(4)/untraced.vlt -f $(1) $(2) --top-module $(3) > $(5) 2>&1
 
+# the same program writing a waveform of the scopes that TRACE_CONFIG turns on, for counts per cycle:
+# $(call waveform_build,FILE_LIST,BENCH,TOP,BUILD_DIR,LOG,TRACE_CONFIG,SECONDS)
+waveform_build = mkdir -p $(4) && timeout $(7) $(SIM_TOOL) verilate --binary --timing --trace --trace-underscore -Wno-fatal \
+	+define+FUNCTIONAL -Itb --Mdir $(4)/obj -j $(THREADS) $(6) -f $(1) $(2) --top-module $(3) > $(5) 2>&1
+
 # one run of that program, which writes the activity file named by a plusarg of the bench:
 # $(call activity_run,BUILD_DIR,TOP,LOG,PLUSARGS)
 activity_run = $(1)/obj/V$(2) $(4) > $(3) 2>&1
