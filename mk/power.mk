@@ -24,7 +24,8 @@ POWER_STS12_MAX_MW ?= 38.59
 # the rest, and the power analysis takes those from the clocks and the driving cells
 POWER_MIN_ANNOTATED ?= 0.99
 
-.PHONY: check-power check-power-cases check-sram-enables check-sram-enables-cases power-report power-report-cases
+.PHONY: check-power check-power-cases check-sram-enables check-sram-enables-cases power-report power-report-cases \
+	power-banks power-banks-cases
 
 # the testbench with the netlist, compiled once for the three runs
 $(POWER_BUILD)/bench/built: THREADS = $(POWER_THREADS)
@@ -87,3 +88,28 @@ check-power-cases: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt
 # memories enabled where the specification forbids it, and a run cut short, each of which must fail
 check-sram-enables-cases:
 	tests/cases/sram_enables_cases.sh $(POWER_BUILD)/cases
+
+# flop power by register bank from the three runs above, with the loads of each bank counted cycle by cycle in
+# an RTL run of the workload over the same window (lane 0, the overhead units and the FIFOs)
+BANK_BUILD := build/power/banks
+
+$(BANK_BUILD)/inputs.sha: $(RTL_LIST) FORCE
+	$(call hash,$(RTL_LIST) $$(cat $(RTL_LIST)) $(POWER_BENCH) $(wildcard tb/*.svh) tools/bank_trace.vlt tools/tools.mk,)
+
+$(BANK_BUILD)/workload.vcd: $(BANK_BUILD)/inputs.sha
+	$(if $(value waveform_build),,$(error tools/tools.mk has no waveform_build))
+	rm -rf $(@D)/obj $@
+	{ cat $(RTL_LIST); printf '%s\n' $(CELL_MODELS) $(MEMORY_MODELS); } > $(@D)/files.f
+	$(call waveform_build,$(@D)/files.f,$(POWER_BENCH),power_tb,$(@D),$(@D)/build.log,tools/bank_trace.vlt,900) \
+		|| { tail -n 20 $(@D)/build.log; exit 1; }
+	timeout $(POWER_TIMEOUT) $(call activity_run,$(@D),power_tb,$(@D)/sim.log,+test=workload \
+		+power_window_us=$(POWER_WINDOW_US) +power_activity=$@.new); status=$$?; grep -E '^POWER' $(@D)/sim.log; \
+		[ $$status -eq 0 ] && grep -q '^POWER WINDOW' $(@D)/sim.log && ! grep -q '^POWER FAIL' $(@D)/sim.log && test -s $@.new
+	mv $@.new $@
+
+power-banks: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt) $(BANK_BUILD)/workload.vcd
+	python3 scripts/bank_report.py $(POWER_BUILD) $(BANK_BUILD)/banks.rst --activity $(BANK_BUILD)/workload.vcd
+
+# a run missing and lines of the instances or the waveform that can't be read, each of which must fail
+power-banks-cases: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/figures.txt)
+	tests/cases/bank_report_cases.sh $(BANK_BUILD)/cases $(POWER_BUILD)
