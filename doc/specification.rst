@@ -679,9 +679,17 @@ the engine programs, clears the counters and restarts capture afterwards.
 Clock gating and power
 ----------------------
 
-Clock gating has three levels, all through the clock_gate wrapper with enables
-registered at the gate in the gate's own clock domain, one cycle after the
-condition.
+Clock gating has four levels, all through the clock_gate wrapper. The root
+gates on core_clk and the line clock gates for bits 31:8 form the first level.
+The upper, lane and engine gates under the roots form the second. The enables
+of these two levels are registered at the gate in the gate's own clock domain,
+one cycle after the condition. The third level gates register groups inside
+tx_toh and the counters (pass-through banks, replace bits and event buffers).
+The fourth gates register banks that are written rarely: one gate per slot in
+the pointer generator of every lane, the B2 banks of rx_toh and tx_toh, and
+the receive FIFO storage in groups of four entries. The enables of the third
+and fourth levels are decoded combinationally in the cycle of the write, from
+the signals that make the registers' own load conditions.
 
 .. list-table::
    :header-rows: 1
@@ -708,6 +716,10 @@ condition.
    * - u_cg_rx_lane[L]
      - under u_cg_rx, receive part of lane L and port A of its store
      - lane active, or BIST on its elastic store
+   * - u_cg_b2_last, u_cg_b2_last_upper
+     - under u_cg_rx and u_cg_rx_upper, the B2 of the last frame in rx_toh
+       (b2_last_lower and b2_last_upper of the 12 slots)
+     - the first word of a frame
    * - u_cg_tx
      - transmit timing, tx_toh, scrambler, transmit FIFO write side
      - no LOS and no transmit reset, or BIST on an elastic store. At LOS the
@@ -725,6 +737,21 @@ condition.
    * - u_cg_replace_bits
      - under u_cg_tx, replace bits of the current row in tx_toh
      - a replace-bit word loaded from the replacement store
+   * - u_cg_b2_hold, u_cg_b2_hold_upper
+     - under u_cg_tx and u_cg_tx_upper, the B2 held for insertion in tx_toh
+       (b2_hold_lo and b2_hold_hi of the 12 slots)
+     - the B2 load word (row 0, column 3) leaving TOH insertion
+   * - g_slot[k].u_cg_slot of ptr_gen
+     - under u_cg_tx_lane[L], the generator state of slot k (phase, read flag,
+       pointer, adjustment, pending command, fill, held and slip flags, B3
+       count and B3 offset)
+     - an issue of slot k (read flag, H1 decision, justification, start and
+       fill), the decision written a cycle later, a J1 or B3 count step of
+       slot k in stage 2, an underflow of slot k, a held or slip clear, a
+       re-acquire request that finds the phase other than REQ, a discard
+       without such a request that finds it other than WAIT, a drop of its
+       lead that finds the read flag or pending command set, the phase other
+       than RUN with a B3 offset other than zero, or reset
    * - u_cg_eng
      - engine scheduler and the sequence table
      - inject_en, an engine pass or SPI access in progress, or BIST on the table
@@ -754,14 +781,57 @@ condition.
    * - u_cg_rxclk_upper
      - rx_clk capture and FIFO storage, bits 31:8
      - STS-48, synchronized into rx_clk
+   * - g_group[g].u_cg_store, g_group[g].u_cg_store_upper
+     - under rx_clk and u_cg_rxclk_upper, receive FIFO entries 4g to 4g+3,
+       bits 7:0 and 31:8
+     - a FIFO write whose address is in group g
    * - u_cg_txclk_upper
      - tx_ref_clk FIFO read side and output registers, bits 31:8
      - STS-48, synchronized into tx_ref_clk
 
-The gates inside tx_toh and the counters open only in cycles in which a
+The gates of the third and fourth levels open only in cycles in which a
 register behind them can change, and every register keeps its own load
-condition, so they change no behaviour. In STS-12 they stop the event buffers
-of lanes 1 to 3, and that of lane 0 between its events.
+condition, so they change no behaviour. A gate's enable is the OR of the load
+conditions of the registers behind it, except that a condition which can hold
+for many cycles while it rewrites the value already held is taken only while
+the value differs. The slot gates open in reset like u_cg_replace_bits and
+the event buffer gates, because their registers have an asynchronous reset.
+The B2, pass-through and receive FIFO storage banks are not reset, and their
+gates stay closed in reset. In STS-12 the third level stops the event buffers of lanes 1 to 3, and
+that of lane 0 between its events.
+
+=====================  =====  ==============  ===========================
+fourth-level gate      gates  flip-flops      cells (estimate), gates and
+                              per gate        enable logic
+=====================  =====  ==============  ===========================
+slot, ptr_gen          48     59              48 + about 600
+u_cg_b2_last           2      96 and 288      2 + 2
+u_cg_b2_hold           2      96 and 288      2 + 2
+g_group[g].u_cg_store  8      32 and 96       8 + 8
+=====================  =====  ==============  ===========================
+
+The fourth level thus gates 4,112 flip-flops with 60 gates and about 680
+cells in all. Its enables are decoded in the write cycle and must reach the
+gate, which sees the clock earlier than the registers behind it, so each gate
+is placed next to its registers. A generator slot gate opens about once per
+issue of its slot, the B2 gates once a frame, and a receive FIFO group gate
+in one rx_clk cycle of four.
+
+The pointer interpreter, the B3 check, the elastic-store addresses, the B2
+accumulators and the transmit FIFO storage stay on their lane and unit gates.
+The ratios of idle and STS-12 power to full load bound the saving (workload
+table below). STS-12 runs lane 0 alone and so saves a quarter of what a lane
+gate saves at full load, and idle saves nothing behind a lane gate. The
+receive FIFO gates run at idle too, since rx_clk keeps running at LOS.
+
+test_mode and scan_en force every fourth-level gate on through test_en, so
+scan shift clocks every register behind them. None of these banks is on a
+BIST path. Where a re-acquire request, a restart or a group or mode change
+clears the slot registers, it is one of their load conditions and so part of
+the enable. The slot gates sit under the lane gates and stop with them at LOS
+and, for lanes 1 to 3, in STS-12. In STS-12 the B2 upper gates stop with
+u_cg_rx_upper and u_cg_tx_upper, and the FIFO gates of bits 31:8 with
+u_cg_rxclk_upper.
 
 Lanes 1 to 3 are inactive in STS-12, and the framer then searches its 8 lane 0
 offsets only. Pipeline valid bits are cleared whenever a root or lane gate
@@ -951,7 +1021,8 @@ on the trunk nearer the registers below it, at the height of their centre,
 with the registers that make its enable beside it, and with its lane, upper
 or engine gates beside it too, so that every gated tree is built below its
 gate and starts on the trunk. The gates inside units (pass-through banks,
-replace bits, counter event buffers) stand next to their registers. rx_clk and tx_ref_clk have
+replace bits, counter event buffers, B2 banks and slots) stand next to their
+registers. rx_clk and tx_ref_clk have
 small local trees at mid-height beside their pads. The receive capture
 registers sit together beside rx_clk, so that the tree's insertion stays
 below the 1.0 ns minimum input delay less the hold uncertainty. tx_clk is
