@@ -264,8 +264,46 @@ test-counter-gating-cases: $(CHECKS)/counter_gating.f
 		$(call netsim_must_fail,$$case,$(CHECKS)/$$case.log,^mismatch at cycle); \
 	done
 
+# slot gates of a lane, and the B2 gates of rx_toh and tx_toh, against copies with the gates held open, from
+# pointer and overhead traffic with resets, mode changes, LOS and BIST; every output and the registers behind
+# the gates must agree in every cycle, within 5 minutes a run
+.PHONY: test-slot-gating test-slot-gating-cases test-toh-gating test-toh-gating-cases
+
+test-slot-gating: $(CHECKS)/counter_gating.f
+	timeout 300 $(call unit_sim,$<,tests/unit/lane_gating_tb.sv,lane_gating_tb,$(CHECKS)/slot_gating.log,); \
+		status=$$?; tail -10 $(CHECKS)/slot_gating.log; $(call netsim_passed,$(CHECKS)/slot_gating.log,BENCH)
+
+# slot gates whose enable arrives one cycle late, which must fail
+test-slot-gating-cases: $(CHECKS)/counter_gating.f
+	timeout 300 $(call unit_sim,$<,tests/unit/lane_gating_tb.sv tests/cases/lane_gating_late_enable.sv,lane_gating_tb,$(CHECKS)/lane_gating_late_enable.log,); \
+		$(call netsim_must_fail,lane_gating_late_enable,$(CHECKS)/lane_gating_late_enable.log,^mismatch at cycle)
+
+test-toh-gating: $(CHECKS)/counter_gating.f
+	timeout 300 $(call unit_sim,$<,tests/unit/toh_gating_tb.sv,toh_gating_tb,$(CHECKS)/toh_gating.log,); \
+		status=$$?; tail -8 $(CHECKS)/toh_gating.log; $(call netsim_passed,$(CHECKS)/toh_gating.log,BENCH)
+
+# B2 gates whose enable arrives one cycle late, which must fail
+test-toh-gating-cases: $(CHECKS)/counter_gating.f
+	timeout 300 $(call unit_sim,$<,tests/unit/toh_gating_tb.sv tests/cases/toh_gating_late_enable.sv,toh_gating_tb,$(CHECKS)/toh_gating_late_enable.log,); \
+		$(call netsim_must_fail,toh_gating_late_enable,$(CHECKS)/toh_gating_late_enable.log,^mismatch at cycle)
+
+# receive FIFO storage gates against a copy with the gates held open, over clock ratios with drift, resets of
+# either side, stopped line clocks and mode changes; every output and storage entry must agree at every edge of
+# each clock, within 3 minutes
+.PHONY: test-fifo-gating test-fifo-gating-cases
+
+test-fifo-gating: $(CHECKS)/counter_gating.f
+	timeout 180 $(call unit_sim,$<,tests/unit/fifo_gating_tb.sv,fifo_gating_tb,$(CHECKS)/fifo_gating.log,); \
+		status=$$?; tail -14 $(CHECKS)/fifo_gating.log; $(call netsim_passed,$(CHECKS)/fifo_gating.log,BENCH)
+
+# storage gates whose enable arrives one cycle late, which must fail
+test-fifo-gating-cases: $(CHECKS)/counter_gating.f
+	timeout 180 $(call unit_sim,$<,tests/unit/fifo_gating_tb.sv tests/cases/fifo_gating_late_enable.sv,fifo_gating_tb,$(CHECKS)/fifo_gating_late_enable.log,); \
+		$(call netsim_must_fail,fifo_gating_late_enable,$(CHECKS)/fifo_gating_late_enable.log,^mismatch at cycle)
+
 checks: check-gating check-gating-cases check-xprop check-xprop-cases check-xprop-netlist test-counter-gating \
-	test-counter-gating-cases
+	test-counter-gating-cases test-slot-gating test-slot-gating-cases test-toh-gating test-toh-gating-cases \
+	test-fifo-gating test-fifo-gating-cases
 
 # sign-off of constraints and taps on the placed design
 early: $(BUILD)/place/place.def
