@@ -198,6 +198,134 @@ Revised architecture
        test=sts12, tests/model/test_chip.py (B3 corruption on and off), and
        the end of test=workload, which turns the mask off in traffic
 
+Fourth gating level
+-------------------
+
+Release 1.2 adds clock gates below the lane and unit gates (specification,
+clock gating and power). The changed sections were reviewed against the
+requirements alone, by a reviewer who read neither the RTL nor the benches,
+and each finding was then worked through the RTL and the benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At idle only the receive FIFO gates save power, and in STS-12 about a
+       quarter of the full-load saving, so both ratios rise with the saving.
+       With the saving unbounded, idle passes 15% or STS-12 passes 40% of
+       the lower full load.
+     - risk
+     - The specification gives the 1.1 figures and the bounds on the saving
+       (at most 25.8 mW for idle, about 28 mW for STS-12). The interpreter and
+       the B3 check stay on their lane gates for that reason.
+     - make check-power with the ratio limits and the ceilings in mW
+   * - 2
+     - The full-load limit that the change serves is not in the
+       specification, so the workload result can't be judged from it.
+     - ambiguity
+     - 91.0 mW in the workload table, with the 1.1 figures.
+     - make check-power (its bad inputs include a ceiling set too tight)
+   * - 3
+     - If a slot gate took the re-acquire request only from the flag that
+       LOS sets on the extra edge of u_cg_tx, it would block that edge, and
+       the slot would stay in RUN through LOS. Overflow is not a slot gate
+       term although it sets SLOT_TX.slip.
+     - risk
+     - The request is an enable term in the cycle in which it is raised,
+       which at LOS is the cycle before the extra edge. The overflow flag
+       lives in the elastic store's write side, which the fourth level does
+       not gate, and SLOT_TX.slip reads it beside the generator's underflow
+       flag.
+     - test=los (SLOT_TX read during LOS), make test-slot-gating (LOS,
+       overflow and underflow against a copy with open gates)
+   * - 4
+     - If a group member's registers were written on the lead's decision,
+       the member's gate would be closed then, and the group would lose its
+       alignment at a justification.
+     - ambiguity
+     - Members read the lead's registers at their own issues and nothing is
+       copied into them, so their own load conditions make their enables.
+     - make test-slot-gating (GROUPS changed in traffic, groups justified)
+   * - 5
+     - A condition taken only while the value differs, qualified by one
+       register, could let an issue load a register that the held condition
+       should clear again, if the issue had the higher priority there.
+     - risk
+     - Every narrowed condition has the highest priority in the registers it
+       loads, or is taken only where no condition above it holds.
+     - make test-slot-gating (OOF held over frames, every register of the
+       slot compared in every cycle)
+   * - 6
+     - One more gate level at the leaves of core_clk has no skew or enable
+       budget, and the 0.39 ns limit was derived without it.
+     - risk
+     - The tree balances every core_clk sink, the fourth-level subtrees too.
+       The derivation's ratio of fast to slow tree delay is a property of the
+       cells (0.43 measured on the rx_clk tree of the new layout), so the
+       limit stands. The enables are timed as clock-gating checks.
+     - the clock stage's skew check, sign-off clocks and slack,
+       make check-clocks (skew of every gated subtree)
+   * - 7
+     - The rx_clk tree has two gate levels above the FIFO storage, so the
+       capture registers' insertion or the hold of the capture-to-storage
+       paths suffers, and the crossing's 8 ns bound does not say whether the
+       storage's later clock counts.
+     - risk
+     - The specification gives the measured insertion and the delay cells on
+       the inputs for hold, and why the storage settles before the pointer
+       is seen (two synchronizer stages).
+     - sign-off slack (port budgets and hold), crossings and clocks,
+       make test-fifo-gating
+   * - 8
+     - The idle workload does not say which LOS it uses, and a stopped rx_clk
+       gives another idle figure.
+     - ambiguity
+     - Idle is LOS from all-zero words at the nominal rx_clk, as test=idle
+       runs it.
+     - make check-power (test=idle)
+   * - 9
+     - The B2 holding bank has no reset and its gate stays closed in reset,
+       so the first frame after LOS could carry a partial BIP.
+     - ambiguity
+     - A restart clears tx_toh's B2 valid flag, so the first frame carries
+       B2 of zero XORed with the mask whatever the bank holds. Unchanged
+       from release 1.1.
+     - test=workload and test=los (B2 checked in every frame), make
+       test-toh-gating (restarts and LOS)
+   * - 10
+     - "Stage 2" and "a cycle later" don't fix the cycles of the slot
+       writes, so an enable decoded a cycle off would miss a J1 step.
+     - ambiguity
+     - The generator's row names the issue cycle, the decision in the next
+       cycle and the read data's count steps in the cycle after.
+     - make test-slot-gating and its planted fault, an enable one cycle
+       late, which fails it
+   * - 11
+     - A toggle crossing whose sender is reset alone can give a false event,
+       such as rx_toh's end of frame promoting a half-written pass-through
+       bank in tx_toh.
+     - risk
+     - Not changed in release 1.2: the fourth level adds no toggle crossing,
+       and its enables are decoded in their own clock domain. Listed as open.
+     - not covered: no bench resets one side of each toggle with the toggle
+       at 1
+   * - 12
+     - Nothing in the specification shows that the gates change no
+       behaviour.
+     - risk
+     - A unit bench for every gated unit runs it against a copy with its
+       new gates held open and compares every output and register in every
+       cycle; each fails on an enable one cycle late. The suggested assertion
+       on every gate and a chip-level comparison were not written.
+     - make test-slot-gating, test-toh-gating, test-fifo-gating and their
+       planted faults
+
 Found in verification and sign-off
 ----------------------------------
 

@@ -745,13 +745,15 @@ the signals that make the registers' own load conditions.
      - under u_cg_tx_lane[L], the generator state of slot k (phase, read flag,
        pointer, adjustment, pending command, fill, held and slip flags, B3
        count and B3 offset)
-     - an issue of slot k (read flag, H1 decision, justification, start and
-       fill), the decision written a cycle later, a J1 or B3 count step of
-       slot k in stage 2, an underflow of slot k, a held or slip clear, a
-       re-acquire request that finds the phase other than REQ, a discard
-       without such a request that finds it other than WAIT, a drop of its
-       lead that finds the read flag or pending command set, the phase other
-       than RUN with a B3 offset other than zero, or reset
+     - the cycle in which slot k is issued (read flag, H1 decision,
+       justification, start and fill), the next cycle, in which the slot's
+       decision is written, the cycle after that, in which its read data give
+       a J1 or B3 count step, an underflow of slot k, a held or slip clear
+       over SPI, a re-acquire request of slot k (re-acquire on either side,
+       restart, a group or mode change) that finds the phase other than REQ,
+       a discard without such a request that finds it other than WAIT, a
+       drop of its lead that finds the read flag or pending command set, the
+       phase other than RUN with a B3 offset other than zero, or reset
    * - u_cg_eng
      - engine scheduler and the sequence table
      - inject_en, an engine pass or SPI access in progress, or BIST on the table
@@ -828,7 +830,18 @@ test_mode and scan_en force every fourth-level gate on through test_en, so
 scan shift clocks every register behind them. None of these banks is on a
 BIST path. Where a re-acquire request, a restart or a group or mode change
 clears the slot registers, it is one of their load conditions and so part of
-the enable. The slot gates sit under the lane gates and stop with them at LOS
+the enable, taken in the cycle in which the request is raised. At LOS that is
+the cycle before the one more edge that u_cg_tx passes, so the slot gates
+pass that edge too. A narrowed condition either has the highest priority in
+every register that it loads or is taken only where no condition above it
+holds. A group member's registers are loaded only at the member's own issues
+and by its own request or its lead's drop, since the members read the lead's
+registers at their issues and nothing is copied into them. SLOT_TX.slip is
+the generator's underflow flag, behind the slot gate, or the elastic store's
+overflow flag, on the lane's receive clock, which the fourth level does not
+gate. A restart clears tx_toh's B2 valid flag, so the first frame after it
+carries B2 of zero XORed with the mask whatever the held bank contains. The
+slot gates sit under the lane gates and stop with them at LOS
 and, for lanes 1 to 3, in STS-12. In STS-12 the B2 upper gates stop with
 u_cg_rx_upper and u_cg_tx_upper, and the FIFO gates of bits 31:8 with
 u_cg_rxclk_upper.
@@ -862,17 +875,25 @@ STS-12 the elastic stores of lanes 1 to 3 are never enabled.
    * - full load
      - test=workload
      - STS-48, all 48 slots under pointer sequences, every mask on, continuous capture
-     - reference
+     - at most 91.0 mW
    * - idle
      - test=idle
-     - LOS, injection off, SPI polling the counters
+     - LOS from all-zero words at the nominal rx_clk, injection off, SPI
+       polling the counters
      - at most 15% of full load
    * - partial
      - test=sts12
      - STS-12 byte-wide on lane 0, all 12 slots under sequences
      - at most 40% of full load
 
-The ratios are measured from these runs' activity on the final netlist.
+The ratios are measured from these runs' activity on the final netlist. Idle
+and STS-12 must also stay at or below release 1.1's 12.19 and 38.59 mW, and
+full load at or below 91.0 mW, 15% under release 1.1's 107.06 mW. The fourth
+gating level serves that limit. With idle unchanged at 12.19 mW, idle at 15%
+allows full load to fall by at most 25.8 mW, and because STS-12 saves about a
+quarter of what a lane gate saves at full load, STS-12 at 40% allows at most
+about 28 mW. The banks of the fourth level were chosen to save about 19 mW at
+full load, 4 mW in STS-12 and 1.2 mW at idle.
 
 Floorplan and clocking
 ----------------------
@@ -1021,11 +1042,16 @@ on the trunk nearer the registers below it, at the height of their centre,
 with the registers that make its enable beside it, and with its lane, upper
 or engine gates beside it too, so that every gated tree is built below its
 gate and starts on the trunk. The gates inside units (pass-through banks,
-replace bits, counter event buffers, B2 banks and slots) stand next to their
-registers. rx_clk and tx_ref_clk have
+replace bits, counter event buffers, B2 banks, slot gates and receive FIFO
+groups) stand next to their registers. rx_clk and tx_ref_clk have
 small local trees at mid-height beside their pads. The receive capture
-registers sit together beside rx_clk, so that the tree's insertion stays
-below the 1.0 ns minimum input delay less the hold uncertainty. tx_clk is
+registers sit together beside rx_clk. Built from sg13g2_buf_4 and larger,
+with the FIFO group gates one level below the upper gate, the rx_clk tree
+reaches the capture registers about 1.7 ns after the pad at the slow corner,
+more than the 1.0 ns minimum input delay, so the inputs carry delay cells for
+hold. The FIFO storage is clocked a gate delay after the write pointer, but
+the pointer reaches the read side through two synchronizer stages, a core_clk
+cycle or more, so the storage has settled before it is read. tx_clk is
 taken from a leaf of the tx_ref_clk tree next to the output registers and
 leaves through the same pad type as tx_data, so the pad delays of data and
 forwarded clock (about 4.3 ns into 10 pF at the slow corner) cancel.
