@@ -74,14 +74,19 @@ source flow/clock_gates.tcl
 
 # clock trees
 # The Liberty fanout limit of 8 binds the leaves. Skew is bounded so that the port registers stay in step
-# with their pads, and tightly enough that core_clk keeps within its 0.39 ns once routed: a bound of 0.2 ns
-# ended at 0.44 ns on extracted wires, 0.1 ns at 0.31 ns.
+# with their pads, and core_clk within its 0.39 ns once routed, which the check at the end of this stage
+# holds.
 # Every level, root and leaves included, is built from sg13g2_buf_4 and larger, because a branch of buf_2
 # stages on long Metal5 wires came out 0.2 ns later once routed than estimated.
+# With these buffers and the slot gates one level below the lane gates, a bound of 0.1 ns padded every
+# branch to the deepest gated one (insertion up to 4.5 ns, 3,438 tree cells, 3,000 hold buffers here) for
+# 0.352 ns on global routes, where 0.2 ns gave 0.348 ns with 3,213 cells and 4.1 ns. 0.3 ns read 0.425 ns.
+# The looser bound let a leaf net run 0.15 ns of slew once routed, at sign-off's clock slew limit, where
+# this stage estimated 0.09 ns, so the slew at register pins is aimed at 0.1 ns; sign-off then read 0.114 ns.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -buf_list $clock_buffers -root_buf $clock_buffers \
-    -tree_buf $clock_buffers -sink_clustering_buffer $clock_buffers -no_inverters
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -max_sink_slew 0.1 -buf_list $clock_buffers \
+    -root_buf $clock_buffers -tree_buf $clock_buffers -sink_clustering_buffer $clock_buffers -no_inverters
 set_propagated_clock [all_clocks]
 
 # forwarded transmit clock
