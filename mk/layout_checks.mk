@@ -36,3 +36,17 @@ check-tm2:
 # wide lines too close, drawn and in the grid, which must fail, and lines that keep the rule
 check-tm2-cases: $(TM2_GRID_DEF)
 	tests/cases/tm2_spacing_cases.sh $(LAYOUT_CHECKS)/tm2_cases $(KLAYOUT_PYTHON) $<
+
+# worst enable paths of the fourth-level gates and worst data paths into their registers, one corner a session
+# on the final layout and its SPEF; a report for the run record, not a check
+.PHONY: gate-paths
+gate-paths: $(BUILD)/final/pji_chip.def
+	@mkdir -p $(LAYOUT_CHECKS)
+	@for corner in slow fast; do \
+		FLOW_CORNERS=$$corner FLOW_DEF=$< FLOW_SDC=$(FUNC_SDC) FLOW_SPEF=$(BUILD)/final/pji_chip.spef \
+			openroad -exit -no_splash -threads $(LAYOUT_CHECK_THREADS) scripts/gate_paths.tcl \
+			> $(LAYOUT_CHECKS)/gate_paths_$$corner.log 2>&1; \
+		grep -q '^GATE PATHS DONE' $(LAYOUT_CHECKS)/gate_paths_$$corner.log || \
+			{ grep -E 'FAIL|Error' $(LAYOUT_CHECKS)/gate_paths_$$corner.log; exit 1; }; \
+		echo "$(LAYOUT_CHECKS)/gate_paths_$$corner.log"; \
+	done
