@@ -83,9 +83,9 @@ reason = "line-clock resets and the read side's ready level, seen back through s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_rx_fifo.store_lower", "u_core.u_rx_fifo.store_upper"]
+from = ["u_core.u_rx_fifo.g_group[*].store_lower", "u_core.u_rx_fifo.g_group[*].store_upper"]
 to = ["u_core.u_rx_fifo.data_lower", "u_core.u_rx_fifo.data_upper"]
-reason = "receive FIFO words, read only after the write pointer that announces them has crossed through u_wptr_sync"
+reason = "receive FIFO words, in four gated groups, read only after the write pointer that announces them has crossed through u_wptr_sync"
 
 [[crossing]]
 scheme = "qualified"
