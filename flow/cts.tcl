@@ -78,14 +78,14 @@ source flow/clock_gates.tcl
 # holds.
 # Every level, root and leaves included, is built from sg13g2_buf_4 and larger, because a branch of buf_2
 # stages on long Metal5 wires came out 0.2 ns later once routed than estimated.
-# With these buffers and the slot gates one level below the lane gates, a bound of 0.1 ns padded every
-# branch to the deepest gated one (insertion up to 4.5 ns, 3,438 tree cells, 3,000 hold buffers here) for
-# 0.352 ns on global routes, where 0.2 ns gave 0.348 ns with 3,213 cells and 4.1 ns. 0.3 ns read 0.425 ns.
-# The looser bound let a leaf net run 0.15 ns of slew once routed, at sign-off's clock slew limit, where
-# this stage estimated 0.09 ns, so the slew at register pins is aimed at 0.1 ns; sign-off then read 0.114 ns.
+# With these buffers and the slot gates one level below the lane gates, looser bounds left the routed tree
+# unbalanced: 0.2 ns read 0.348 ns of skew on global routes and 0.547 ns extracted, where a buf_4 stage on a
+# long wire made a branch of u_cg_spi late, and 0.15 ns read 0.402 ns on global routes. Register-pin slew is
+# aimed at 0.1 ns, since leaf nets that this stage estimated at 0.09 ns reached sign-off's 0.15 ns limit once
+# routed. With both, the tree read 0.280 ns on global routes and 0.344 ns extracted.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -max_sink_slew 0.1 -buf_list $clock_buffers \
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -max_sink_slew 0.1 -buf_list $clock_buffers \
     -root_buf $clock_buffers -tree_buf $clock_buffers -sink_clustering_buffer $clock_buffers -no_inverters
 set_propagated_clock [all_clocks]
 
