@@ -60,7 +60,7 @@ module xprop_tb;
     localparam real RESET_NS = 100.0;
     localparam real SPI_HALF_PERIOD_NS = 40.0;
     localparam real RUN_NS = 12000.0;
-    localparam integer GATES = 37;
+    localparam integer GATES = 97;
     localparam integer MEMORIES = 8;
     localparam [31:0] ID_VALUE = 32'h504A4901;
     localparam [31:0] A1_WORD = 32'hF6F6F6F6;
