@@ -277,25 +277,25 @@ edge.
 
 Figures at the pins, read from the models' tables at 0.5 ns input and clock
 transition and 10 pF of board load on each output. The models give minimum
-periods of core_clk 7.87 ns, rx_clk 5.21 ns, tx_ref_clk 5.79 ns at the slow
-corner and core_clk 5.48 ns, rx_clk 2.28 ns, tx_ref_clk 2.42 ns at the fast
+periods of core_clk 9.10 ns, rx_clk 5.94 ns, tx_ref_clk 6.53 ns at the slow
+corner and core_clk 6.01 ns, rx_clk 2.55 ns, tx_ref_clk 2.67 ns at the fast
 corner.
 
 =============  ======  =====================  ========  ========
 port           corner  figure                 min (ns)  max (ns)
 =============  ======  =====================  ========  ========
-rx_data[31:0]  slow    setup to rx_clk        0.35      2.69
-rx_data[31:0]  slow    hold after rx_clk      -1.86     -0.01
-rx_data[31:0]  fast    setup to rx_clk        0.14      1.17
-rx_data[31:0]  fast    hold after rx_clk      -0.82     0.00
-tx_data[31:0]  slow    delay from tx_ref_clk  5.80      6.59
-tx_data[31:0]  slow    change after tx_clk    0.40      1.77
-tx_data[31:0]  fast    delay from tx_ref_clk  2.25      2.78
-tx_data[31:0]  fast    change after tx_clk    -0.01     0.72
-tx_clk         slow    delay from tx_ref_clk  4.82      5.40
-tx_clk         fast    delay from tx_ref_clk  2.06      2.26
-spi_miso       slow    delay from core_clk    8.23      8.44
-spi_miso       fast    delay from core_clk    3.40      3.73
+rx_data[31:0]  slow    setup to rx_clk        0.48      2.65
+rx_data[31:0]  slow    hold after rx_clk      -1.91     -0.04
+rx_data[31:0]  fast    setup to rx_clk        0.20      1.16
+rx_data[31:0]  fast    hold after rx_clk      -0.86     -0.02
+tx_data[31:0]  slow    delay from tx_ref_clk  5.98      6.58
+tx_data[31:0]  slow    change after tx_clk    0.61      1.75
+tx_data[31:0]  fast    delay from tx_ref_clk  2.33      2.81
+tx_data[31:0]  fast    change after tx_clk    0.09      0.75
+tx_clk         slow    delay from tx_ref_clk  4.83      5.37
+tx_clk         fast    delay from tx_ref_clk  2.06      2.24
+spi_miso       slow    delay from core_clk    9.04      9.26
+spi_miso       fast    delay from core_clk    3.73      4.07
 =============  ======  =====================  ========  ========
 
 .. end generated port timing table
