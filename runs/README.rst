@@ -48,6 +48,15 @@ rel3                  global route  -0.28   -15.08  +0.09     0 (2)     n/a   n/
 rel3                  ECO           -0.38   -22.27  +0.09     0         0     n/a
 rel3                  final         -0.10   -0.40   -0.03     0         0     2,430,362 (1)
 rel4 (b036980)        clock ECO     -0.28   n/a     +0.26     n/a       0     n/a (3)
+p1 (0b5a8f5) (4)      clock tree    -0.03   -0.03   +0.10     n/a       n/a   n/a
+p1                    ECO           -0.32   -1.70   +0.10     0         0     n/a
+p1                    final         -0.09   -0.17   +0.30     0         0     n/a
+rec4 (010668d) (5)    placement     +0.67   0       -0.57     n/a       none  2,254,218 (1)
+rec4                  clock tree    +0.00   0       +0.10     n/a       n/a   2,437,340 (1)
+rec4                  shift repair  +1.08   0       +0.10     n/a       n/a   n/a
+rec4                  global route  -0.42   -4.56   +0.01     0 (2)     n/a   n/a
+rec4                  ECO           -0.23   -2.02   +0.03     0         0     n/a
+rec4                  final         -0.04   -0.04   +0.22     0         0     2,499,030 (1)
 ====================  ============  ======  ======  ========  ========  ====  =============
 
 (1) Design area with the macros, as ``report_design_area`` gives it (58% to
@@ -60,12 +69,19 @@ no edge overflows.
 its SPEF. The router's timer reads the replace SRAM's clock-to-output 1.03 ns
 longer than sign-off's, which sets that stage's setup figure.
 
-The final stage's figures are read at the slow corner alone on plain tables,
-and, as the stage's log shows (STA-9772 after the extraction), before its
-extraction reaches the timer, so they are timing without wire parasitics.
-The ECO stage's first report has the same fault. Sign-off, which reads every
-corner on its own extraction, is the judge (``first_signoff.rst`` and the
-README's table).
+(4) The first layout of release 1.2, built at 0b5a8f5, whose clock stage
+had the skew bound of 0.1 ns without a slew aim. (5) The layout of release 1.2, which the recording run rec4 read and
+which the release run rebuilds; the trials between p1 and it are in
+``power_recovery.rst``. In 1.2 the global route's 1,371 gcell edges over the
+adjusted capacity (by 1,466 tracks) all have free tracks.
+
+Up to rel4, the final stage's figures were read at the slow corner alone on
+plain tables and, as its log shows (STA-9772 after the extraction), before
+its extraction reached the timer, so they are timing without wire
+parasitics, and the ECO stage's first report had the same fault. From p1 on
+both read slack after the extraction is loaded, under the flow's timing aim
+at sign-off. Sign-off, which reads every corner on its own extraction, is the
+judge (``first_signoff.rst`` and the README's table).
 
 Records:
 
@@ -81,17 +97,20 @@ Records:
 - ``clock_gating_closure.rst``: STS-12 power and core_clk skew, with the power
   by clock net before and after.
 - ``clock_eco.rst``: the late image_q branch of u_cg_tx in 1.0's layout, its
-  diagnosis and the clock ECO of release 1.1.
+  diagnosis and the clock ECO of release 1.1, whose script and sign-off level
+  stay at the 1.1 release commit b036980.
+- ``power_recovery.rst``: the power diagnosis of 1.1's layout by register
+  bank, the gates of release 1.2, the layouts built for it and their power.
 
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``: the
-pji_chip rows by the recording run rec2 in ``signoff_runs.rst``, which
-replaced rec1's after the re-acquire change of the RTL, and the pji_chip_eco1
-rows by the recording run rec3 on the ECO's layout. Its ``record`` check holds
-later runs of each level to these figures within 2%.
+``signoff.csv`` is written by ``signoff run signoff/pji_chip.toml --record``.
+Its rows come from the recording run rec4 on the layout of release 1.2
+(``signoff_runs.rst``), which renewed the figures of the eight checks that
+give them (bench, size, placement, constrained, exceptions, slack, power and
+routing) and replaced rec2's. Its ``record`` check holds later runs to these
+figures within 2%. The pji_chip_eco1 rows of rec3 stay at b036980 with that
+level.
 
 ``pji_chip_placed.png`` and ``pji_chip_placed_paths.rpt`` are written by
 ``make image`` from the current placement, and ``pji_chip_routed.png`` by
-``make image-eco1`` from the ECO's layout (``make image-final`` draws 1.0's).
-The committed placement picture shows rel3's placement, which the ECO keeps,
-and the routed one the ECO's layout, drawn from a build whose ECO DEF equals
-the one of the release run rel4.
+``make image-final`` from the final layout, both from the build of 010668d
+that rec4 read.

@@ -316,3 +316,30 @@ own check on the ECO's layout passed with its bad inputs, core_clk skew
 0.308 ns among them, and ``signoff/pending`` holds no row. ``make signoff`` ended with exit 0 after 133 minutes, with the hand-off views
 built from the ECO's layout, read back, and its twelve bad inputs failing
 the read-back.
+
+Release 1.2
+-----------
+
+A first recording run on the layout of the clock stage's 0.2 ns bound with
+the slew aim (p4 in ``power_recovery.rst``) was stopped once the own clock
+check of that layout read 0.547 ns of core_clk skew. Its sign-off had shown
+one fault of the new RTL: the crossings check found the receive FIFO's
+storage under its new group names and no crossing entry for them, which the
+settings now name (95be92f). The 20 other checks that had ended passed,
+among them bench, coverage, equiv, gatesim, slack, clocks, electrical,
+routing and antenna.
+
+The recording run rec4 was ``signoff run signoff/pji_chip.toml --record
+--only bench,size,placement,constrained,exceptions,slack,power,routing`` on
+the build of 010668d, whose final DEF is the layout p7 of the run record. It
+renewed the 14 rows of ``signoff.csv``:
+
+::
+
+    PASS  slack        39 of 39 items passed, 331 s
+    PASS  power        5 of 5 items passed, 393 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_line_mbps=2488.4 synth_cells=78971 die_area_um2=7.5547e+06 core_area_um2=3.8503e+06 cell_area_um2=1.8399e+06 wire_length_um=6.823e+06 power_mw=173.49 period_ns=8.695 setup_slack_ns=0.55138 hold_slack_ns=0.08986 timed_endpoints=83705 exceptions=24 excepted_endpoints=21522 max_delays_ns=8
+
+Sign-off's power check reads 173.49 mW for the whole full-load run, against
+190.65 mW in rec2 and 190.63 mW in rel4.
