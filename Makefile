@@ -282,10 +282,15 @@ test-toh-gating: $(CHECKS)/counter_gating.f
 	timeout 300 $(call unit_sim,$<,tests/unit/toh_gating_tb.sv,toh_gating_tb,$(CHECKS)/toh_gating.log,); \
 		status=$$?; tail -8 $(CHECKS)/toh_gating.log; $(call netsim_passed,$(CHECKS)/toh_gating.log,BENCH)
 
-# B2 gates whose enable arrives one cycle late, which must fail
+# B2 gates whose enable arrives one cycle late, and the upper B2 bank of rx_toh loaded on every edge of its gated
+# clock (a sign-off mutant that no testbench run sees, since the gate opens only in the load cycles), each of
+# which must fail
 test-toh-gating-cases: $(CHECKS)/counter_gating.f
 	timeout 300 $(call unit_sim,$<,tests/unit/toh_gating_tb.sv tests/cases/toh_gating_late_enable.sv,toh_gating_tb,$(CHECKS)/toh_gating_late_enable.log,); \
 		$(call netsim_must_fail,toh_gating_late_enable,$(CHECKS)/toh_gating_late_enable.log,^mismatch at cycle)
+	tests/cases/apply_fault.sh tests/cases/fault_b2_last_load_always.sed $< $(CHECKS)/fault_b2_last_load_always
+	timeout 300 $(call unit_sim,$(CHECKS)/fault_b2_last_load_always/files.f,tests/unit/toh_gating_tb.sv,toh_gating_tb,$(CHECKS)/fault_b2_last_load_always.log,); \
+		$(call netsim_must_fail,fault_b2_last_load_always,$(CHECKS)/fault_b2_last_load_always.log,^mismatch at cycle)
 
 # receive FIFO storage gates against a copy with the gates held open, over clock ratios with drift, resets of
 # either side, stopped line clocks and mode changes; every output and storage entry must agree at every edge of
