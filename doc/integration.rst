@@ -12,9 +12,9 @@ given in the specification, and the pins and registers in the interface
 document.
 
 Figures below that come from a layout name their run. They were measured on
-the layout of release 1.1, the clock ECO on 1.0's routed database, in the
-run rel4 (README, targets and results). The ECO removed two clock buffers
-inside the core, so the pads, pins and port timing are those of 1.0.
+the layout of release 1.2 in the release run rel5 (README, targets and
+results). Release 1.2 keeps the pads, pins, floorplan and macro placement of
+1.0 and 1.1, and its rebuilt clock trees change the port timing below.
 
 Die and bond pads
 -----------------
@@ -149,31 +149,32 @@ pad and the east side two of each. No supply pad is on the south side. The
 card must feed every supply pad. Sign-off's IR analysis took all five VDD and
 all five VSS pads as sources.
 
-Static IR drop at full-load power is 0.35% on VDD (4.15 mV) and 0.29% on VSS
-(3.45 mV), against the specification's 2% at 1.25 times full-load power,
-which is 1.6% at full-load power. These are sign-off's figures of rel4 at the
-typical corner with the 190.6 mW of the full-load workload. They leave out the
+Static IR drop at full-load power is 0.30% on VDD (3.64 mV) and 0.26% on VSS
+(3.06 mV), against the specification's 2% at 1.25 times full-load power,
+which is 1.6% at full-load power. These are sign-off's figures of rel5 at the
+typical corner with the 173.5 mW of the full-load workload. They leave out the
 pads' own current, and IOVDD and IOVSS were not analysed.
 
 Power
 -----
 
 The table gives power at the three workloads of the specification, from
-``make check-power`` on the netlist and SPEF of the rel4 ECO layout, at the
+``make check-power`` on the netlist and SPEF of the rel5 layout, at the
 typical corner, over 250 us of each testbench run. The pads' figure includes
 switching the 10 pF board load that the constraints put on every output.
 
 ===========  ==============  ===========  ========  ===========  =====
 workload     standard cells  SRAM macros  pads      cells ratio  limit
 ===========  ==============  ===========  ========  ===========  =====
-full load    107.06 mW       8.76 mW      94.64 mW  reference
-idle         12.19 mW        0.00 mW      10.58 mW  11.4%        15%
-STS-12       38.59 mW        2.28 mW      31.71 mW  36.0%        40%
+full load    88.86 mW        8.76 mW      94.64 mW  reference    91.0 mW
+idle         10.98 mW        0.00 mW      10.58 mW  12.4%        15%
+STS-12       34.53 mW        2.28 mW      31.71 mW  38.9%        40%
 ===========  ==============  ===========  ========  ===========  =====
 
-The ratio is the standard cells' power against theirs at full load. STS-12
-is within its limit. Sign-off's power check of rel4 reads 190.6 mW for the
-whole full-load run, 86.6 mW of it in the pads.
+The ratio is the standard cells' power against theirs at full load. Release
+1.1 drew 107.06, 12.19 and 38.59 mW of standard-cell power at the three
+workloads. Sign-off's power check of rel5 reads 173.5 mW for the whole
+full-load run, 86.6 mW of it in the pads (190.6 mW in release 1.1).
 
 Clocks
 ------
@@ -330,7 +331,7 @@ chain  scan in      scan out     clock       stages
 7      rx_data[28]  tx_data[28]  tx_ref_clk  60
 =====  ===========  ===========  ==========  ======
 
-The stages were traced through the netlist of the rel4 ECO layout by
+The stages were traced through the netlist of the rel5 layout by
 ``make check-scan-shift``, which also shifted every chain on that netlist
 from a random start. The longest chain takes 2,440 shift cycles, 122 us at
 20 MHz. The SRAM
@@ -365,7 +366,7 @@ bit m  macro          owner that must be stopped first
 The selected groups run together. By the specification a run takes about
 5,130 core cycles (45 us) for the elastic stores, the replacement and capture
 stores and the counter store, and 2,570 for the sequence table. In the
-simulation of the rel4 ECO netlist (``make check-bist-netlist``) all eight macros
+simulation of the rel5 netlist (``make check-bist-netlist``) all eight macros
 passed, and bist_busy was 1 for 51.9 us with all of them selected.
 
 BIST leaves the tested macros' contents unspecified. Afterwards software must:
@@ -382,10 +383,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from a layout folder (``HANDOFF_LAYOUT``,
-1.0's final layout unless set) into build/handoff (``HANDOFF_DIR``), reads
+the flow's final layout unless set) into build/handoff (``HANDOFF_DIR``), reads
 each back with the tool that takes it, and checks the two generated tables of
-this document. ``make signoff`` ends with it, on the layout of the clock ECO
-(``HANDOFF_LAYOUT=build/eco1``), which is the layout of release 1.1. The
+this document. ``make signoff`` ends with it, on the final layout. The
 folder's MANIFEST names the commit, whether the working tree was clean, and
 the layout folder and step that wrote each file, with its SHA-256.
 

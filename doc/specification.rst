@@ -635,7 +635,7 @@ holds the rx_clk registers, chain 7 the tx_ref_clk registers, and chains 1
 to 6 the core_clk registers, balanced. test_mode forces every clock gate on,
 bypasses the reset synchronizers and selects the chain outputs. Each scan
 port is constrained against the clock of its own chain at that clock's pin.
-The core tree's insertion (about 2.5 to 3 ns) exceeds the 1.0 ns minimum
+The core tree's insertion (about 3.5 to 3.9 ns) exceeds the 1.0 ns minimum
 input delay, and delay cells on the scan inputs would break the 8 ns bound
 that the same path from rx_clk carries in function. Each core chain therefore
 enters through a register on the falling edge of core_clk (u_scan_in_1 to

@@ -71,7 +71,7 @@ longer than sign-off's, which sets that stage's setup figure.
 
 (4) The first layout of release 1.2, built at 0b5a8f5, whose clock stage
 had the skew bound of 0.1 ns without a slew aim. (5) The layout of release 1.2, which the recording run rec4 read and
-which the release run rebuilds; the trials between p1 and it are in
+which the release run rel5 rebuilt byte for byte; the trials between p1 and it are in
 ``power_recovery.rst``. In 1.2 the global route's 1,371 gcell edges over the
 adjusted capacity (by 1,466 tracks) all have free tracks.
 

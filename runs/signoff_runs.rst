@@ -343,3 +343,24 @@ renewed the 14 rows of ``signoff.csv``:
 
 Sign-off's power check reads 173.49 mW for the whole full-load run, against
 190.65 mW in rec2 and 190.63 mW in rel4.
+
+The release run rel5 was ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of 4442919 with an empty build folder. Its flow rebuilt the final
+DEF that rec4 read, byte for byte, and the own checks ran beside sign-off:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2007 s
+            note: survivor 6 (all): rtl/rx_toh.v:241: 'word && fr_sof' stuck at 1, in the logic of u_core.u_rx_toh.b2_last_upper
+    PASS  lvs          26 of 26 items passed, 4215 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pji_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    sign-off exit 0, own checks exit 0, hand-off exit 0
+
+The figures equal rec4's (setup +0.551 ns, hold +0.090 ns, 173.49 mW, 6.82 m
+of wire), with 103,965 placed cells, IR drop 0.30% on VDD and 0.26% on VSS,
+26 of 30 and 18 of 20 mutants caught, and every own check passing with its
+bad inputs. ``make signoff`` ended with exit 0 after 80 minutes, with the
+hand-off views built from the final layout, read back, and its twelve bad
+inputs failing the read-back. The new survivor 6 is caught by the overhead
+gating bench (``make test-toh-gating-cases``, added after 4442919).

@@ -10,86 +10,86 @@ corrupted by mask, transport overhead is generated, replaced, passed through
 or captured, and the frame leaves rescrambled on the card's 77.76 MHz
 reference. The same pins carry the card's STM-4 port as STS-12 on lane 0. The
 chip is one flat level in IHP SG13G2 with a 91-pad ring and eight SRAM
-macros, configured over an SPI slave. Release 1.1, release 1.0 with one
-clock ECO on its routed database, is described in
-[doc/release-1.1.rst](doc/release-1.1.rst), and release 1.0 in
-[doc/release-1.0.rst](doc/release-1.0.rst).
+macros, configured over an SPI slave. Release 1.2, which cuts full-load
+power by 17% with clock gates on rarely written register banks in a rebuilt
+layout, is described in [doc/release-1.2.rst](doc/release-1.2.rst), release
+1.1, release 1.0 with one clock ECO on its routed database, in
+[doc/release-1.1.rst](doc/release-1.1.rst) (buildable from its release
+commit b036980), and release 1.0 in [doc/release-1.0.rst](doc/release-1.0.rst).
 
 ![routed pji_chip](runs/pji_chip_routed.png)
 
-The picture is the routed layout of release 1.1 (`make image-eco1`): pads
+The picture is the routed layout of release 1.2 (`make image-final`): pads
 with their bond pads, the eight SRAM strips, the standard cells and the
 signal wiring, without the supply grid.
 
 ## Targets and results
 
-Every figure below but the latency comes from one run, called rel4: `make
-signoff SIGNOFF_ARGS=--release` on a clean checkout of commit b036980 with an
-empty build folder. It built the flow to 1.0's GDS, the clock ECO on 1.0's
-routed database and its GDS (`make eco1`), ran the whole sign-off with the
-release bars at both levels one after the other (pji_chip on 1.0's layout,
-pji_chip_eco1 on the ECO's), the project's own checks on the ECO's layout
-(`make final-checks FINAL_LAYOUT=build/eco1`) and the hand-off views from
-it (`make handoff`), and ended with exit 0 after 133 minutes. Commits after
-b036980 change documents and the routed picture only. Sign-off compared each level's figures with
-`runs/signoff.csv`: the pji_chip rows from the recording run rec2 and the
-pji_chip_eco1 rows from the recording run rec3 on the same ECO layout. Runs
-are listed in [runs/README.rst](runs/README.rst), and the ECO in
-[runs/clock_eco.rst](runs/clock_eco.rst).
+Every figure below but the latency comes from one run, called rel5: `make
+signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 4442919 with an
+empty build folder. It built the flow from synthesis to the GDS, ran the
+whole sign-off with the release bars, the project's own checks on the final
+layout beside it (`make final-checks`) and the hand-off views from it (`make
+handoff`), and ended with exit 0 after 80 minutes. Its final DEF equals,
+byte for byte, that of the build that the recording run rec4 read, and
+sign-off compared its figures with `runs/signoff.csv` from rec4. Commits
+after 4442919 change documents and pictures, and add one bench case to `make
+checks`. Runs are listed in [runs/README.rst](runs/README.rst), and the
+power recovery of release 1.2 in
+[runs/power_recovery.rst](runs/power_recovery.rst).
 
-The release run rel4 ended SIGNOFF PASS with the release bars at both
-levels: pji_chip on 1.0's rebuilt layout (30 checks; frozen, rebuilt, levels
-and faults had nothing to judge) and pji_chip_eco1 on the ECO's layout (31
-checks, among them frozen, goals with the die area and the five bounds of
-the edit, and record within 2% of rec3). Every own check passed on the ECO's
-layout with no row in `signoff/pending`, and the hand-off views were built
-from it and read back. Release 1.1 is therefore signed off; release 1.0,
-whose skew check missed, is not. The sign-off figures in the table are those
-of the pji_chip_eco1 level, and the log excerpts are in
+rel5 ended SIGNOFF PASS with the release bars (30 checks; frozen, rebuilt,
+levels and faults had nothing to judge, and record held every figure within
+2% of rec4). Every own check passed on the final layout with no row in
+`signoff/pending`, and the hand-off views were built from it and read back.
+Release 1.2 is therefore signed off. The log excerpts are in
 [runs/signoff_runs.rst](runs/signoff_runs.rst).
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), 0.26 ns setup uncertainty, 5% OCV | setup met in func and shift at the slow, typical and fast corners; worst slack +0.833 ns (func, slow corner), shift +2.191 ns | sign-off slack, rel4 |
-| line clocks | 77.76 MHz (12.86 ns), 0.39 ns | met, in the same figure | sign-off slack, rel4 |
-| hold | 0.05 ns uncertainty, every corner | met in both modes at three corners, worst slack +0.091 ns (fast corner, the scan link from image_q[6] to spi_rdata_q[6], +0.163 ns in 1.0) | sign-off slack, rel4 |
-| receive and transmit ports | 1.0 to 5.1 ns in, 1.0 to 6.4 ns out against the pins, 10 pF | met; skew at the port registers passes | sign-off slack and clocks, rel4 |
-| crossings and asynchronous inputs | bounded within 8 ns | every crossing listed and bounded | sign-off crossings and constrained, rel4 |
-| shift mode | 20 MHz, same port budgets | met at three corners | sign-off slack, rel4 |
-| slew, load, fanout | the libraries' limits; pads at 10 pF within their tables | pass, 19 of 19 items; the 34 pad pins that face the board are held to their delay tables' range | sign-off electrical, rel4 |
-| static IR drop | 1.6% at full-load power | 0.35% on VDD (4.15 mV), 0.29% on VSS (3.45 mV); the pads' own current left out | sign-off ir, rel4 |
-| routing | Metal1 to Metal5 for signals, no marker | pass: no router marker, no open or short, antennas pass (6.47 m of signal wire) | sign-off routing and antenna, rel4 |
-| DRC | the kit's deck with density, no waiver | pass: main rules and density, no marker outside the kit's black boxes (the bond pad against its I/O cell gives 1,030 Pad.fR markers inside them, which sign-off notes); the extra rules are left out at a release of this size | sign-off drc, rel4 |
-| LVS | clean | pass, 26 of 26 items (the kit's pads, bond pads and SRAMs compared at their pins) | sign-off lvs, rel4 |
-| equivalence | final netlist equal to the RTL | pass, with scan_en and test_mode at 0 | sign-off equiv and rtl, rel4 |
-| gate-level simulation | every bench run on the final netlist | pass, 16 of 16 runs | sign-off gatesim, rel4 |
-| testbench | every run passes | 8 of 8 runs pass in Verilator | sign-off bench, rel4 |
-| coverage | 90% of lines and branches | 98.3% of lines, 97.1% of branches | sign-off coverage, rel4 |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 over all modules (90%) and 18 of 20 in control logic (90%, two more equivalent); survivors under Open | sign-off mutants, rel4 |
-| throughput | at least 2,488 Mb/s | 2,488.4 Mb/s (test=workload) | sign-off bench, rel4 |
-| latency | at most 14 core cycles | 12 from the read completing a word, at most 14 from a byte's first-bit read, at all 32 and 8 offsets | `make test-latency` on the RTL of 5341044 (same RTL as rel4) |
-| cells | sign-off's limit of 64,000, synthesis at most 1.5 times that; about 32,000 estimated | 78,146 cells synthesized; 99,740 standard cells without fillers in the ECO's layout (99,742 in 1.0's) | sign-off size, rel4; components of `build/eco1/pji_chip.def` |
-| die area | at most 7,554,710 um2 (goal of the limits) | 7,554,708 um2 (1,865.36 x 4,050 um) | sign-off goals, rel4 |
-| starting utilization | 52% | 51.1% in the core fixed at RTL freeze for 52% (1,155.36 x 3,337.74 um); eight engines took 1.3% of the cells away | `make check-floorplan` on the placed design, rel4 |
-| flops behind clock gates | at least 90% | 95.39% (14,565 of 15,269) | `make check-gating` on the ECO's netlist, rel4 |
-| standard-cell power | idle at most 15%, STS-12 at most 40% of full load | idle 11.4% (12.19 of 107.06 mW), STS-12 36.0% (38.59 mW); by clock net in `build/power/pji_chip/power_report.rst` | `make check-power` and `make power-report` on the ECO's netlist and SPEF, rel4 |
-| SRAM enables | none at idle but the counter store's SPI reads; lane 1 to 3 stores never in STS-12 | pass: at idle only the counter store's port B, for SPI reads, in the window; the lane 1 to 3 stores never enabled in STS-12 | `make check-sram-enables`, rel4 |
-| scan | eight chains, rx_data[4k] to tx_data[4k], one clock each | shifted through on the ECO's netlist from a random start: 574, 2,439, 2,439, 2,440, 2,439, 2,439, 2,439 and 60 stages | `make check-scan-shift`, rel4 |
-| memory BIST | passes on all eight macros in final-netlist simulation | passes, eight macros done without a fail in 51.9 us, from a random start | `make check-bist-netlist`, rel4 |
-| four-state reset | no control output unknown after reset | passes: 37 clock-gate enables and tx_clk, spi_miso, tx_data known for 357.2 us after reset, 133 registers read known over SPI, with random words and with zeros on the receive bus | `make check-xprop-netlist` and `check-xprop-netlist-zeros`, rel4 |
-| clock trees | core_clk register skew at most 0.39 ns at the slow corner (derived in the specification) | pass: 0.308 ns (2.672 to 2.981 ns; 0.405 ns in 1.0); rx_clk 0.071 ns, tx_ref_clk 0.080 ns; port registers 0.068 and 0.041 ns against 0.25 | `make check-clocks` on the ECO's DEF and SPEF, rel4 |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 violations | `make check-tm2` on the ECO's GDS, rel4 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all built and read back: the GDS by KLayout, the LEF and the Liberty models of three corners by OpenROAD, the netlist with each corner's SPEF and both SDCs in timing runs; IOVDD at each corner's pad voltage; twelve bad inputs fail the read-back | `make handoff` from the ECO's layout, rel4 |
+| core clock | 115 MHz (8.695 ns), 0.26 ns setup uncertainty, 5% OCV | setup met in func and shift at the slow, typical and fast corners; worst slack +0.551 ns (func, slow corner, the replace SRAM's output to image_q[16]), shift +1.897 ns | sign-off slack, rel5 |
+| line clocks | 77.76 MHz (12.86 ns), 0.39 ns | met, in the same figure | sign-off slack, rel5 |
+| hold | 0.05 ns uncertainty, every corner | met in both modes at three corners, worst slack +0.090 ns (fast corner, the scan hop from slot 9's held flag to slot 10's in lane 0) | sign-off slack, rel5 |
+| receive and transmit ports | 1.0 to 5.1 ns in, 1.0 to 6.4 ns out against the pins, 10 pF | met; skew at the port registers passes | sign-off slack and clocks, rel5 |
+| crossings and asynchronous inputs | bounded within 8 ns | every crossing listed and bounded (1,068) | sign-off crossings and constrained, rel5 |
+| shift mode | 20 MHz, same port budgets | met at three corners | sign-off slack, rel5 |
+| slew, load, fanout | the libraries' limits; pads at 10 pF within their tables | pass, 19 of 19 items; the 34 pad pins that face the board are held to their delay tables' range | sign-off electrical, rel5 |
+| static IR drop | 1.6% at full-load power | 0.30% on VDD (3.64 mV), 0.26% on VSS (3.06 mV); the pads' own current left out | sign-off ir, rel5 |
+| routing | Metal1 to Metal5 for signals, no marker | pass: no router marker, no open or short, antennas pass (6.82 m of signal wire) | sign-off routing and antenna, rel5 |
+| DRC | the kit's deck with density, no waiver | pass: main rules and density, no marker outside the kit's black boxes (the bond pad against its I/O cell gives 1,030 Pad.fR markers inside them, which sign-off notes); the extra rules are left out at a release of this size | sign-off drc, rel5 |
+| LVS | clean | pass, 26 of 26 items (the kit's pads, bond pads and SRAMs compared at their pins) | sign-off lvs, rel5 |
+| equivalence | final netlist equal to the RTL | pass, with scan_en and test_mode at 0 | sign-off equiv and rtl, rel5 |
+| gate-level simulation | every bench run on the final netlist | pass, 16 of 16 runs | sign-off gatesim, rel5 |
+| testbench | every run passes | 8 of 8 runs pass in Verilator | sign-off bench, rel5 |
+| coverage | 90% of lines and branches | 98.3% of lines, 96.7% of branches | sign-off coverage, rel5 |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 over all modules (86.7%) and 18 of 20 in control logic (90%, three more equivalent); survivors under Open | sign-off mutants, rel5 |
+| throughput | at least 2,488 Mb/s | 2,488.4 Mb/s (test=workload) | sign-off bench, rel5 |
+| latency | at most 14 core cycles | 12 from the read completing a word, at most 14 from a byte's first-bit read, at all 32 and 8 offsets | `make test-latency` on the RTL of 0b5a8f5 (same RTL as rel5) |
+| cells | sign-off's limit of 64,000, synthesis at most 1.5 times that; about 32,000 estimated | 78,971 cells synthesized (74,424 without buffers and ties); 103,965 placed standard cells without fillers | sign-off size and placement, rel5 |
+| die area | at most 7,554,710 um2 (goal of the limits) | 7,554,708 um2 (1,865.36 x 4,050 um) | sign-off goals, rel5 |
+| starting utilization | 52% | 51.3% in the core fixed at RTL freeze for 52% (1,155.36 x 3,337.74 um) | `make check-floorplan` on the placed design, rel5 |
+| flops behind clock gates | at least 90% | 96.23% (95.39% in 1.1) | `make check-gating` on the final netlist, rel5 |
+| standard-cell power | full load at most 91.0 mW (15% below 1.1's 107.06 mW); idle at most 15% and STS-12 at most 40% of it, and neither above 1.1's 12.19 and 38.59 mW | full load 88.86 mW; idle 10.98 mW (12.4%); STS-12 34.53 mW (38.9%); by clock net in `build/power/pji_chip/power_report.rst` | `make check-power` and `make power-report` on the final netlist and SPEF, rel5 |
+| whole-chip power | reported | 173.49 mW at full load, 86.60 mW of it in the pads (190.63 mW in 1.1) | sign-off power, rel5 |
+| SRAM enables | none at idle but the counter store's SPI reads; lane 1 to 3 stores never in STS-12 | pass: at idle only the counter store's port B, for SPI reads, in the window; the lane 1 to 3 stores never enabled in STS-12 | `make check-sram-enables`, rel5 |
+| scan | eight chains, rx_data[4k] to tx_data[4k], one clock each | shifted through on the final netlist from a random start: 574, 2,439, 2,439, 2,440, 2,439, 2,439, 2,439 and 60 stages | `make check-scan-shift`, rel5 |
+| memory BIST | passes on all eight macros in final-netlist simulation | passes, eight macros done without a fail in 51.9 us, from a random start | `make check-bist-netlist`, rel5 |
+| four-state reset | no control output unknown after reset | passes: 97 clock-gate enables and tx_clk, spi_miso, tx_data known for 357.2 us after reset, 133 registers read known over SPI, with random words and with zeros on the receive bus | `make check-xprop-netlist` and `check-xprop-netlist-zeros`, rel5 |
+| clock trees | core_clk register skew at most 0.39 ns at the slow corner (derived in the specification) | pass: 0.344 ns (3.521 to 3.865 ns), the 48 slot subtrees within 0.126 ns each; rx_clk 0.073 ns, tx_ref_clk 0.038 ns; port registers 0.032 and 0.033 ns against 0.25 | `make check-clocks` on the final DEF and SPEF, rel5 |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 violations | `make check-tm2` on the final GDS, rel5 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all built and read back: the GDS by KLayout, the LEF and the Liberty models of three corners by OpenROAD, the netlist with each corner's SPEF and both SDCs in timing runs; IOVDD at each corner's pad voltage; twelve bad inputs fail the read-back | `make handoff` from the final layout, rel5 |
 
 ## Status
 
 RTL freeze was declared at commit 13b9b66 and the core width fixed there.
-Four RTL changes followed, each with its reason in its commit: eight
+Seven RTL changes followed, each with its reason in its commit: eight
 sequence engines by the specification's sizing rule, clock gates on rarely
 written registers and on the idle counter lanes for the STS-12 power target,
 the receive FIFO's first write after reset, which the four-state check
-found, and re-acquire at LOS before the transmit clock stops (5341044), which
-a new SLOT_TX check of test=los found.
+found, re-acquire at LOS before the transmit clock stops (5341044), which
+a new SLOT_TX check of test=los found, and in release 1.2 the three commits
+of the fourth gating level (34c3125, e0366d4, 0b5a8f5), each naming its row
+of the power diagnosis.
 
 Closed:
 
@@ -103,8 +103,9 @@ Closed:
 - The frame-level reference model and its tests.
 - The whole RTL at full size: 48 slots in four lanes, eight sequence engines,
   all eight SRAM macros behind wrappers, clock gates at root, lane, engine
-  and unit level, memory BIST over SPI, scan ports and retiming registers,
-  and the 91-pad ring.
+  and unit level and, in release 1.2, on the slots of the pointer generators,
+  the B2 banks and the receive FIFO storage, memory BIST over SPI, scan ports
+  and retiming registers, and the 91-pad ring.
 - The self-checking testbench (eight runs, written from the specification):
   the full-load workload with six slots on each engine and eight programs at
   once, STS-12 with all twelve slots, LOF clearing after 24 frames in frame,
@@ -118,17 +119,24 @@ Closed:
   trees, shift-mode repair, routing on Metal1 to Metal5, antenna repair, the
   ECO stage on extracted wires, fillers, metal fill, seal ring and the merged
   GDS.
-- STS-12 power at 36% of full load
+- STS-12 power at 36% of full load in release 1.0
   ([runs/clock_gating_closure.rst](runs/clock_gating_closure.rst)).
+- Release 1.2's power targets: full load at 88.86 mW against at most
+  91.0 mW (107.06 mW in 1.1), idle at 10.98 mW (12.4%) and STS-12 at
+  34.53 mW (38.9%), from a diagnosis of 1.1's layout by register bank, 60
+  new clock gates, their specification, design review and unit benches, and
+  a rebuilt layout ([runs/power_recovery.rst](runs/power_recovery.rst)).
+- The flow changes that 1.0 and 1.1 wrote down for a later release: clock
+  trees from sg13g2_buf_4 and larger, a check of the trees at the clock
+  stage, slack read after the extraction in the ECO and final stages, and
+  the SRAMs' clock-to-output timed in the flow as sign-off times it.
 - The core_clk skew, which met its derived limit in rel1 and rel2 but not in
   rel3 (0.405 ns), closed in release 1.1 by a clock ECO on 1.0's routed
-  database: the 16 image_q registers of tx_toh had come 0.09 ns after every
-  other register through two weak buffer stages, and their leaf buffers now
-  hang one stage higher, with those two stages removed (0.308 ns,
-  [runs/clock_eco.rst](runs/clock_eco.rst)). The ECO has its own sign-off
-  level, pji_chip_eco1, whose frozen check holds every other cell and wire
-  of 1.0.
-- The hand-off views (`make handoff`, from the ECO's layout) and the
+  database ([runs/clock_eco.rst](runs/clock_eco.rst)), and in release 1.2 by
+  the rebuilt trees (0.344 ns). The ECO and its sign-off level
+  pji_chip_eco1 act on 1.0's database and stay at b036980; from 1.2 on `make
+  signoff` signs off pji_chip alone.
+- The hand-off views (`make handoff`, from the final layout) and the
   integration notes with the pad table and port timing written from the
   layout; the Liberty models give IOVDD the pad library's voltage at each
   corner, and the read-back fails on a wrong one.
@@ -147,26 +155,30 @@ change of the RTL ([runs/signoff_runs.rst](runs/signoff_runs.rst)). Its
 sign-off passed but its skew check missed, so release 1.0 is not signed off.
 A first release run of 1.1 on 8e1fd99 ran the two sign-off levels side by
 side and the second was stopped for memory; rel4 runs them one after the
-other.
+other. Release 1.2's recording run rec4 and release run rel5 are in the same
+record.
 
 Open:
 
-- Size: synthesis gives 78,146 cells, 2.4 times the estimate of 32,000, and
-  the final layout holds 99,742 standard cells. The lanes' per-slot state
-  and the overhead units hold most of it; the engine count moves it by under
-  1% ([runs/first_synthesis.rst](runs/first_synthesis.rst)). Sign-off's size
-  limit passes.
+- Size: synthesis gives 78,971 cells by sign-off's count, 2.5 times the
+  estimate of 32,000, and the final layout holds 103,965 standard cells. The
+  lanes' per-slot state and the overhead units hold most of it; the engine
+  count moves it by under 1% ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
+  Sign-off's size limit passes.
 - Die aspect: the requirements describe a die about four times as tall as it
   is wide; it is 2.17 times. The pad rows fix the height at 4,050 um and the
   703 um counter store keeps the core at least 743 um wide, so no die with
   these macros exceeds 2.79 (specification, pad ring and die).
-- Mutants: sign-off still counts three survivors over all modules and two in
-  control logic, all analysed in the design review. The lane 3 test pin
-  inverted, rx_stretch bit 2 stuck at 0 and tx_toh's init_read during the
-  replace-bit clear change nothing at the ports; the probes outside sign-off
-  catch all three (`make check-probes`). Lane 1's s1_empty without reset and
-  the register bank's write_q stuck at 1 as the enable of
-  capture_continuous can change nothing in function.
+- Mutants: sign-off counts four survivors over all modules and two in
+  control logic. The lane 3 test pin inverted, rx_stretch bit 2 stuck at 0
+  and tx_toh's init_read during the replace-bit clear change nothing at the
+  ports, and the probes outside sign-off catch them (`make check-probes`).
+  Lane 1's s1_empty without reset and the register bank's write_q stuck at 1
+  as the enable of capture_continuous can change nothing in function. New in
+  1.2, rx_toh's upper B2 bank loaded on every edge of its gated clock changes
+  nothing either, since the gate opens only in the load cycles; the overhead
+  gating bench, whose reference holds the gates open, fails on it (`make
+  test-toh-gating-cases`).
 - The probes' netlist runs (`make check-probes-netlist`) are not part of the
   final checks: from a random start the simulator runs the netlist at plain
   pace, and their 3 ms runs pass the time limit.
@@ -176,17 +188,17 @@ Open:
 - The hand-off Liberty models carry no OCV derate, and their writer leaves
   out the two exceptions on spi_miso; the SPEF from sign-off leaves out the
   75 nets from the ports to their pad cells
-  ([doc/integration.rst](doc/integration.rst)).
-- The flow's clock trees can leave a weak buffer stage on a long wire, as in
-  1.0. The fix for a later release of the flow (trees from sg13g2_buf_4 and
-  larger only, and the skew check on the flow's own extraction) is written
-  down in [runs/clock_eco.rst](runs/clock_eco.rst) and not applied, since
-  1.0's scripts stay as they are.
-- The flow's final stage, and the first report of its ECO stage, read slack
-  before their extraction reaches the timer, so the runs table's final rows
-  are timing without wire parasitics; sign-off's figures are the judged ones.
-  The router's timer also reads the replace SRAM's clock-to-output 1.03 ns
-  longer than sign-off's at the slow corner.
+  ([doc/integration.rst](doc/integration.rst)). The slow model's core_clk
+  minimum period reads 9.10 ns (7.87 ns in 1.1), above the 8.695 ns period,
+  where sign-off's setup slack at the slow corner is +0.551 ns; which paths
+  the model's writer counts for it was not traced.
+- The clock stage's skew check reads global routes, which can understate the
+  routed skew by far: a trial tree read 0.348 ns there and 0.547 ns once
+  routed. The own check of the final layout (`make check-clocks`) is the one
+  that counts.
+- Power margin: full load is 2.1 mW under its 91.0 mW limit. The pointer
+  interpreter and the B3 check could save about 14 mW more behind their own
+  gates, but STS-12 would then exceed 40% of full load.
 - Weaknesses of the own checks: the SRAM-enable rule for idle covers the
   measured 250 us window only; the netlist runs start memories unknown.
 - Weaknesses of the testbench: SLOT_TX during LOS is read only in STS-48
@@ -198,6 +210,15 @@ Open:
   escape it by chance (one in 64 if the six pauses were independent trials;
   each simulation repeats exactly for its seed). STS-48 recovery from
   re-acquire is checked in test=pointer only.
+- Weaknesses of the gating benches: the lane and overhead benches draw some
+  offsets with a helper that takes unsigned bounds, so their "near"
+  pointers, engine deltas and line rates spread over almost the whole 32-bit
+  range, and the lane bench's store overflows come from these values. Each
+  bench runs one seed. The design review's proposed assertion on every new
+  gate and a testbench run with the new gates held open were not written.
+- The design review's finding on toggle crossings (a path reset alone while
+  its toggle is at 1) is not changed in release 1.2
+  ([doc/design_review.rst](doc/design_review.rst)).
 
 ## Building and testing
 
@@ -215,16 +236,17 @@ SG13G2 kit is read from `$PDK_ROOT` and the flow's platform files from
 | `make synth`, `floorplan`, `scan`, `place` | the flow up to placement, stage by stage, each rerun only when its inputs change |
 | `make cts`, `shift-repair`, `route`, `eco`, `final`, `gds` | the layout stages after placement, to the GDS |
 | `make check-floorplan`, `check-floorplan-cases` | floorplan and scan targets on the placed design, and the bad inputs it must fail |
-| `make checks` | clock-gating share, four-state reset and the counter-gating unit test, with their bad inputs |
+| `make checks` | clock-gating share, four-state reset and the unit tests of the counter, slot, B2 and receive FIFO gates, with their bad inputs |
 | `make test-latency` | receive FIFO read to transmit FIFO write at every bit offset |
 | `make early`, `make equiv` | sign-off's early run on the placed DEF, and the equivalence proof against the RTL |
-| `make ci` | bench, the flow through placement and the checks above but the latency bench (about 17 minutes) |
+| `make ci` | bench, the flow through placement and the checks above but the latency bench (about 20 minutes) |
 | `make final-checks` | the project's own checks on the final layout, with their bad inputs; a miss must stand in `signoff/pending` under its target |
 | `make power-report` | standard-cell power by unit, kind and clock net for the three workloads |
+| `make power-banks` | full-load flop power by register bank, with each bank's loads counted in an RTL run of the workload |
+| `make gate-paths` | worst enable paths of the fourth-level clock gates and worst paths into their registers, at the slow and fast corners |
 | `make handoff`, `handoff-cases` | the hand-off views in `build/handoff`, each read back, and the bad inputs the read-back must fail |
-| `make eco1`, `eco1-diagnosis` | the clock ECO of release 1.1 on 1.0's routed database into `build/eco1`, and the clock paths and routed layers of the late branch |
-| `make signoff` | the flow to GDS, the ECO and its GDS, the whole `signoff run` at both levels (`SIGNOFF_ARGS=--record` or `--release`), `make final-checks` and `make handoff` on the ECO's layout |
-| `make image`, `image-final`, `image-eco1` | the placed picture and the routed pictures of 1.0 and of the ECO in `runs/` |
+| `make signoff` | the flow to GDS, the whole `signoff run` (`SIGNOFF_ARGS=--record` or `--release`) with `make final-checks` beside it, and `make handoff` |
+| `make image`, `image-final` | the placed and routed pictures in `runs/` |
 
 Build results go to `build/`, which is never committed.
 
@@ -239,9 +261,8 @@ Build results go to `build/`, which is never committed.
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | the layout scripts, stage by stage, the GDS stage and the picture script |
-| `eco/` | the clock ECO of release 1.1 and its diagnosis scripts |
 | `scripts/` | the project's own checks, reports and hand-off scripts |
-| `signoff/` | sign-off configuration of the two levels, the specification's limits and the pending list (empty in 1.1) |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list (none in 1.2 unless a miss stands there) |
 | `runs/` | runs table, records, the sign-off record and layout pictures |
 | `mk/` | make rules of the own checks, the GDS stage, power and the hand-off |
 | `tools/` | everything that names the tools, with their versions |
