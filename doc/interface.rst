@@ -677,6 +677,13 @@ the write that clears the bit. From then on the first word on rx_data and the
 first word on tx_data are part of normal traffic. The SPI slave and the
 register bank are reset by rst_n only.
 
+A soft reset leaves the counters and STICKY as they are. It clears the part
+of SLOT_TX that its path keeps: a receive reset the overflow part of
+SLOT_TX.slip, a transmit reset SLOT_TX.held, the underflow part of
+SLOT_TX.slip and every pending command. Between a receive reset and the
+slot's re-acquire SLOT_TX.fill keeps its last value. An event that a source
+holds when its path's reset asserts is lost (specification, Resets).
+
 Test ports
 ----------
 

@@ -620,6 +620,76 @@ pending commands, and puts every slot into re-acquire. The receive side keeps
 framing. The engines keep their state and wait, since they count transmit
 frames. After release the transmit frame starts at A1.
 
+Restarts of a lane
+^^^^^^^^^^^^^^^^^^
+
+A lane has two restart pulses, one at the first edge after its receive gate
+opens and one at the first edge after its transmit gate opens. They reach its
+units as follows.
+
+==============================  ===================  ====================
+unit                            receive restart      transmit restart
+==============================  ===================  ====================
+interpreter and B3 check        yes                  no
+write side of the stores        yes                  yes
+read side and generator         yes                  yes
+==============================  ===================  ====================
+
+A transmit restart alone therefore leaves the interpreter and the B3 check
+running, so received pointer movements, J1 positions and B3 errors are
+followed without a gap, while every slot of the lane re-acquires.
+
+From a reset to re-acquire
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A receive reset returns the write pointers to offset 0 and sets the write
+side's discard state of every slot at once, while the generator's re-acquire
+request follows one or two core cycles later. From the cycle in which a
+slot's write side discards until the slot enters re-acquire, an issue of the
+slot takes its phase as waiting for data (for a group member, the lead's).
+Such an issue finds no underflow and decides no adjustment or command, and
+SLOT_TX.fill keeps the value of the slot's last H1 issue before the discard.
+So SLOT_TX.fill stays within 0 to 40, and counter 5s + 4 counts only
+adjustments that are sent.
+
+Pass-through at a restart
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A transmit restart (its gate reopening after LOS, also when a receive reset
+alone ends LOS) and a transmit reset leave no complete bank. The first
+transmit frames after it send the pass-through bytes as 0x00 until a bank
+whose J0 was written after the restart is complete.
+
+Counters, STICKY and events in flight
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No soft reset changes the counters, STICKY or the register bank. An event
+that has reached a counter's pending entry is counted. What a path's reset
+clears is given below, and an event that a source holds in the cycle in which
+the reset asserts is lost with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - reset
+     - cleared
+     - events lost when they meet the reset
+   * - receive
+     - the overflow part of SLOT_TX.slip, the interpreters' state (counters
+       5s + 1 to 5s + 3 start again from LOP), the framer (STATUS.oof rises,
+       which sets STICKY.oof_seen; counter 243 does not count it)
+     - rx_toh's pending events (a frame start for counter 242, B1, B2, OOF,
+       LOF, LOS), a lane's waiting overflow events (counter 247), an overflow
+       in the cycle before the reset, which then sets neither SLOT_TX.slip nor
+       STICKY.slip_seen, and a pass-through frame end, after which the transmit
+       side sends the last complete bank once more
+   * - transmit
+     - the underflow part of SLOT_TX.slip, SLOT_TX.held, pending commands,
+       the pass-through banks' validity
+     - a lane's transmit event (counter 5s + 4 or 247) and the frame count
+       of counter 246 for a frame cut short
+
 rst_n resets everything, including the register bank and the SPI slave, and
 starts a counter clear and a clear of the 45 replace-bit words of the
 replacement store. The other SRAM contents, the image words of the
