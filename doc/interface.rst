@@ -673,8 +673,11 @@ Resets
 Each reset asserts asynchronously and is released synchronously in each clock
 domain by its own two-flop synchronizer. The path is out of reset when
 STATUS.rx_in_reset or STATUS.tx_in_reset reads 0, at the latest 250 ns after
-the write that clears the bit. From then on the first word on rx_data and the
-first word on tx_data are part of normal traffic. The SPI slave and the
+the write that clears the bit while the path's line clock runs, or otherwise
+two core cycles after the second edge of that clock once it runs again. A
+soft reset holds its path while the bit is set and for 16 core cycles after
+the bit is cleared. From then on the first word on rx_data and the first word
+on tx_data are part of normal traffic. The SPI slave and the
 register bank are reset by rst_n only.
 
 A soft reset leaves the counters and STICKY as they are. It clears the part

@@ -289,7 +289,9 @@ B3 of a slot is the BIP-8 of its previous SPE (783 bytes from J1, including
 the byte carried in H3 and excluding the stuff byte), found in the SPE byte 87
 bytes after J1. For a group it covers the whole STS-3c SPE and sits 87 bytes
 after J1 in the lead's own bytes. Mismatched bits are counted at the lead
-(counter 5s). The first SPE after the interpreter reaches NORM is not checked.
+(counter 5s). The first SPE after the interpreter reaches NORM, and the first
+after a receive restart of the lane, is not checked, since the check has seen
+only part of it.
 
 Elastic stores
 --------------
@@ -627,30 +629,47 @@ A lane has two restart pulses, one at the first edge after its receive gate
 opens and one at the first edge after its transmit gate opens. They reach its
 units as follows.
 
-==============================  ===================  ====================
-unit                            receive restart      transmit restart
-==============================  ===================  ====================
-interpreter and B3 check        yes                  no
-write side of the stores        yes                  yes
-read side and generator         yes                  yes
-==============================  ===================  ====================
+==========================  ===================================  ====================
+unit                        receive restart                      transmit restart
+==========================  ===================================  ====================
+interpreter                 drops the word of the restart edge   not reached
+B3 check                    starts again, as after NORM          not reached
+write side of the stores    every slot discards                  every slot discards
+read side and generator     every slot re-acquires               every slot re-acquires
+==========================  ===================================  ====================
 
 A transmit restart alone therefore leaves the interpreter and the B3 check
 running, so received pointer movements, J1 positions and B3 errors are
-followed without a gap, while every slot of the lane re-acquires.
+followed without a gap, while every slot of the lane re-acquires. The issue
+that stood at the generator's first stage when the transmit clock stopped is
+not acted on at the restart edge: it decides no adjustment, finds no
+underflow, loads no SLOT_TX field and starts no read.
+
+At OOF, LOF and LOS the receive gate closes before the write side sees the
+re-acquire request, so the write side keeps its pointers while the gate is
+closed and discards from the receive restart.
 
 From a reset to re-acquire
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A receive reset returns the write pointers to offset 0 and sets the write
 side's discard state of every slot at once, while the generator's re-acquire
-request follows one or two core cycles later. From the cycle in which a
-slot's write side discards until the slot enters re-acquire, an issue of the
-slot takes its phase as waiting for data (for a group member, the lead's).
-Such an issue finds no underflow and decides no adjustment or command, and
-SLOT_TX.fill keeps the value of the slot's last H1 issue before the discard.
-So SLOT_TX.fill stays within 0 to 40, and counter 5s + 4 counts only
-adjustments that are sent.
+request follows one core cycle later. A slot issued in a cycle in which its
+write side discards takes its phase as waiting for data (for a group member,
+the lead's). Such an issue finds no underflow, decides no adjustment or
+command and starts no read.
+
+An adjustment is decided in the cycle after its H1 issue and counted in
+counter 5s + 4 only if the slot is still running at the next edge. A slot that
+leaves RUN at that edge (a re-acquire request, an underflow or a discard)
+sends the H1 as path AIS, so the adjustment is neither taken nor counted. A
+re-acquire that starts between a counted H1 and its H3 sends the rest of the
+adjustment as path AIS.
+
+SLOT_TX.fill is loaded at the H1 issues of a slot in START or RUN only. From
+the entry into re-acquire, by any trigger, until the first read it keeps the
+fill of the last such issue, so it stays within 0 to 40. SLOT_TX.pointer keeps
+its last value until the first read of re-acquire sets the new pointer.
 
 Pass-through at a restart
 ^^^^^^^^^^^^^^^^^^^^^^^^^
