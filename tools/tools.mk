@@ -24,7 +24,8 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) 
 four_state_sim = $(SIM_TOOL) sim -f $(1) $(2) --top $(3) -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(5) > $(4) 2>&1
 
 # a unit bench that reaches inside the design: $(call unit_sim,FILE_LIST,BENCH,TOP,LOG,OPTIONS)
-unit_sim = $(SIM_TOOL) sim +define+FUNCTIONAL -Itb -f $(1) $(2) --top $(3) -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(5) > $(4) 2>&1
+SEED ?= 1
+unit_sim = $(SIM_TOOL) sim +define+FUNCTIONAL -Itb -f $(1) $(2) --top $(3) -nospecify --seed $(SEED) --threads $(THREADS) --build-threads $(THREADS) $(5) > $(4) 2>&1
 
 # the testbench compiled into a program that writes net activity, for runs on the layout netlist that the
 # four-state simulation takes too long for; files matching UNTRACED (the kit's cell and memory models) are
