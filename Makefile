@@ -249,6 +249,10 @@ test-latency: $(CHECKS)/latency.f
 .PHONY: test-counter-gating test-counter-gating-cases
 COUNTER_GATING_CASES := counter_gating_sts12_only counter_gating_mode_change
 
+# a bench with a fault of its own, which must change it: $(call bench_fault,SCRIPT,BENCH,COPY)
+bench_fault = @mkdir -p $(dir $(3)); sed -f $(1) $(2) > $(3); \
+	if cmp -s $(2) $(3); then echo "FAIL: $(1) leaves $(2) unchanged"; exit 1; fi
+
 $(CHECKS)/counter_gating.f: $(RTL_LIST) FORCE
 	@mkdir -p $(@D)
 	@{ printf '%s\n' $(CELL_MODELS) $(MEMORY_MODELS); cat $<; } > $@
@@ -266,31 +270,50 @@ test-counter-gating-cases: $(CHECKS)/counter_gating.f
 
 # slot gates of a lane, and the B2 gates of rx_toh and tx_toh, against copies with the gates held open, from
 # pointer and overhead traffic with resets, mode changes, LOS and BIST; every output and the registers behind
-# the gates must agree in every cycle, within 5 minutes a run
+# the gates must agree in every cycle, within 5 minutes a run. Every drawn value must lie in its range. The
+# overflow run of the lane drives the receive side fast until every slot's store overflows, and checks each
+# slot's bytes at the lane's ports through the re-acquire and after it.
 .PHONY: test-slot-gating test-slot-gating-cases test-toh-gating test-toh-gating-cases
 
 test-slot-gating: $(CHECKS)/counter_gating.f
-	timeout 300 $(call unit_sim,$<,tests/unit/lane_gating_tb.sv,lane_gating_tb,$(CHECKS)/slot_gating.log,); \
-		status=$$?; tail -10 $(CHECKS)/slot_gating.log; $(call netsim_passed,$(CHECKS)/slot_gating.log,BENCH)
+	timeout 300 $(call unit_sim,$<,tests/unit/lane_gating_tb.sv,lane_gating_tb,$(CHECKS)/slot_gating.log,+seed=$(SEED)); \
+		status=$$?; tail -11 $(CHECKS)/slot_gating.log; $(call netsim_passed,$(CHECKS)/slot_gating.log,BENCH)
+	timeout 300 $(call unit_sim,$<,tests/unit/lane_gating_tb.sv,lane_gating_tb,$(CHECKS)/slot_gating_overflow.log,+seed=$(SEED) +overflow); \
+		status=$$?; grep -E '^overflow run|traffic error|mismatch|out of range|BENCH' $(CHECKS)/slot_gating_overflow.log; \
+		$(call netsim_passed,$(CHECKS)/slot_gating_overflow.log,BENCH)
 
-# slot gates whose enable arrives one cycle late, which must fail
+# slot gates whose enable arrives one cycle late, draws on unsigned bounds, an overflow that leaves the slot
+# writing, and a transmit pointer one byte past the J1 after re-acquire, each of which must fail
+SLOT_TRAFFIC_CASES := lane_gating_overflow_no_discard lane_gating_start_pointer
+
 test-slot-gating-cases: $(CHECKS)/counter_gating.f
 	timeout 300 $(call unit_sim,$<,tests/unit/lane_gating_tb.sv tests/cases/lane_gating_late_enable.sv,lane_gating_tb,$(CHECKS)/lane_gating_late_enable.log,); \
 		$(call netsim_must_fail,lane_gating_late_enable,$(CHECKS)/lane_gating_late_enable.log,^mismatch at cycle)
+	$(call bench_fault,tests/cases/lane_gating_unsigned_draws.sed,tests/unit/lane_gating_tb.sv,$(CHECKS)/lane_gating_unsigned_draws_tb.sv)
+	timeout 300 $(call unit_sim,$<,$(CHECKS)/lane_gating_unsigned_draws_tb.sv,lane_gating_tb,$(CHECKS)/lane_gating_unsigned_draws.log,+cycles=1000000); \
+		$(call netsim_must_fail,lane_gating_unsigned_draws,$(CHECKS)/lane_gating_unsigned_draws.log,out of range)
+	@for case in $(SLOT_TRAFFIC_CASES); do \
+		tests/cases/apply_fault.sh tests/cases/$$case.sed $< $(CHECKS)/$$case || exit 1; \
+		timeout 300 $(call unit_sim,$(CHECKS)/$$case/files.f,tests/unit/lane_gating_tb.sv,lane_gating_tb,$(CHECKS)/$$case.log,+overflow); \
+		$(call netsim_must_fail,$$case,$(CHECKS)/$$case.log,^traffic error); \
+	done
 
 test-toh-gating: $(CHECKS)/counter_gating.f
-	timeout 300 $(call unit_sim,$<,tests/unit/toh_gating_tb.sv,toh_gating_tb,$(CHECKS)/toh_gating.log,); \
-		status=$$?; tail -8 $(CHECKS)/toh_gating.log; $(call netsim_passed,$(CHECKS)/toh_gating.log,BENCH)
+	timeout 300 $(call unit_sim,$<,tests/unit/toh_gating_tb.sv,toh_gating_tb,$(CHECKS)/toh_gating.log,+seed=$(SEED)); \
+		status=$$?; tail -9 $(CHECKS)/toh_gating.log; $(call netsim_passed,$(CHECKS)/toh_gating.log,BENCH)
 
-# B2 gates whose enable arrives one cycle late, and the upper B2 bank of rx_toh loaded on every edge of its gated
-# clock (a sign-off mutant that no testbench run sees, since the gate opens only in the load cycles), each of
-# which must fail
+# B2 gates whose enable arrives one cycle late, the upper B2 bank of rx_toh loaded on every edge of its gated
+# clock (a sign-off mutant that no testbench run sees, since the gate opens only in the load cycles), and draws
+# on unsigned bounds, each of which must fail
 test-toh-gating-cases: $(CHECKS)/counter_gating.f
 	timeout 300 $(call unit_sim,$<,tests/unit/toh_gating_tb.sv tests/cases/toh_gating_late_enable.sv,toh_gating_tb,$(CHECKS)/toh_gating_late_enable.log,); \
 		$(call netsim_must_fail,toh_gating_late_enable,$(CHECKS)/toh_gating_late_enable.log,^mismatch at cycle)
 	tests/cases/apply_fault.sh tests/cases/fault_b2_last_load_always.sed $< $(CHECKS)/fault_b2_last_load_always
 	timeout 300 $(call unit_sim,$(CHECKS)/fault_b2_last_load_always/files.f,tests/unit/toh_gating_tb.sv,toh_gating_tb,$(CHECKS)/fault_b2_last_load_always.log,); \
 		$(call netsim_must_fail,fault_b2_last_load_always,$(CHECKS)/fault_b2_last_load_always.log,^mismatch at cycle)
+	$(call bench_fault,tests/cases/toh_gating_unsigned_draws.sed,tests/unit/toh_gating_tb.sv,$(CHECKS)/toh_gating_unsigned_draws_tb.sv)
+	timeout 300 $(call unit_sim,$<,$(CHECKS)/toh_gating_unsigned_draws_tb.sv,toh_gating_tb,$(CHECKS)/toh_gating_unsigned_draws.log,+cycles=100000); \
+		$(call netsim_must_fail,toh_gating_unsigned_draws,$(CHECKS)/toh_gating_unsigned_draws.log,out of range)
 
 # receive FIFO storage gates against a copy with the gates held open, over clock ratios with drift, resets of
 # either side, stopped line clocks and mode changes; every output and storage entry must agree at every edge of
@@ -298,13 +321,23 @@ test-toh-gating-cases: $(CHECKS)/counter_gating.f
 .PHONY: test-fifo-gating test-fifo-gating-cases
 
 test-fifo-gating: $(CHECKS)/counter_gating.f
-	timeout 180 $(call unit_sim,$<,tests/unit/fifo_gating_tb.sv,fifo_gating_tb,$(CHECKS)/fifo_gating.log,); \
+	timeout 180 $(call unit_sim,$<,tests/unit/fifo_gating_tb.sv,fifo_gating_tb,$(CHECKS)/fifo_gating.log,+seed=$(SEED)); \
 		status=$$?; tail -14 $(CHECKS)/fifo_gating.log; $(call netsim_passed,$(CHECKS)/fifo_gating.log,BENCH)
 
 # storage gates whose enable arrives one cycle late, which must fail
 test-fifo-gating-cases: $(CHECKS)/counter_gating.f
 	timeout 180 $(call unit_sim,$<,tests/unit/fifo_gating_tb.sv tests/cases/fifo_gating_late_enable.sv,fifo_gating_tb,$(CHECKS)/fifo_gating_late_enable.log,); \
 		$(call netsim_must_fail,fifo_gating_late_enable,$(CHECKS)/fifo_gating_late_enable.log,^mismatch at cycle)
+
+# the four gating benches on seeds 1 to 3, each seed with its own logs under $(CHECKS)/seedN
+GATING_SEEDS := 1 2 3
+.PHONY: test-gating-seeds $(addprefix test-gating-seed,$(GATING_SEEDS))
+
+test-gating-seeds: $(addprefix test-gating-seed,$(GATING_SEEDS))
+
+$(addprefix test-gating-seed,$(GATING_SEEDS)): test-gating-seed%:
+	$(MAKE) --no-print-directory -k test-counter-gating test-slot-gating test-toh-gating test-fifo-gating \
+		SEED=$* CHECKS=$(CHECKS)/seed$*
 
 checks: check-gating check-gating-cases check-xprop check-xprop-cases check-xprop-netlist test-counter-gating \
 	test-counter-gating-cases test-slot-gating test-slot-gating-cases test-toh-gating test-toh-gating-cases \

@@ -8,6 +8,13 @@ module lane_gating_tb;
   localparam int FRAME_CYCLES = 14375;
   localparam int ROW_WORDS = 1080;
 
+  // legal ranges of drawn values: the pointer, the NDF delta of a sequence table word, and the line offsets
+  // that this bench draws
+  localparam int POINTER_MAX = 782;
+  localparam int DELTA_MIN = -128;
+  localparam int DELTA_MAX = 127;
+  localparam int OFFSET_PPM_LIMIT = 8000;
+
   // pointer actions of the upstream transmitter
   localparam int STEADY = 0;
   localparam int INC = 1;
@@ -56,6 +63,7 @@ module lane_gating_tb;
   logic rx_reacquire = 1;
   logic tx_reacquire = 1;
   logic lane_restart = 0;
+  logic rx_restart = 0;
 
   logic rx_valid = 0;
   logic [31:0] rx_data = 0;
@@ -268,8 +276,30 @@ module lane_gating_tb;
     return $urandom_range(0, 999) < per_mille;
   endfunction
 
+  // every draw is checked against its range, and a value outside it fails the run
+  longint draws = 0;
+  longint draws_outside = 0;
+
+  function automatic int checked(input string name, input int value, input int low, input int high);
+    draws++;
+    assert (value >= low && value <= high)
+    else begin
+      draws_outside++;
+      if (draws_outside <= 10)
+        $error("%s out of range: %0d not in %0d to %0d", name, value, low, high);
+    end
+    return value;
+  endfunction
+
+  // $urandom_range takes unsigned bounds, so signed ones are drawn as an offset from the lower bound
   function automatic int pick(input int low, input int high);
-    return $urandom_range(low, high);
+    return checked("draw", low + int'($urandom_range(0, high - low)), low, high);
+  endfunction
+
+  function automatic int pick_legal(input string name, input int low, input int high, input int legal_low,
+                                    input int legal_high);
+    return checked(name, pick(low < legal_low ? legal_low : low, high > legal_high ? legal_high : high),
+                   legal_low, legal_high);
   endfunction
 
   // payload position of a slot byte, 0 at the byte after H3
@@ -285,13 +315,21 @@ module lane_gating_tb;
     return base + col - 3;
   endfunction
 
+  // payload of the overflow run: the offset from J1 mixed with its upper bits, so that no shift of the SPE
+  // repeats it
+  function automatic logic [7:0] spe_pattern(input int offset);
+    return 8'(offset + 85 * (offset / 256));
+  endfunction
+
   function automatic int pointer_step(input int value, input bit up);
     if (up)
       return value == 782 ? 0 : value + 1;
     return value == 0 ? 782 : value - 1;
   endfunction
 
-  // upstream transmitter of the lane's twelve slots
+  // upstream transmitter of the lane's twelve slots; in the overflow run every payload byte of a slot carries
+  // a pattern of its offset from J1
+  bit overflow_run = 0;
   int up_pointer [12];
   int up_spe_pointer [12];
   int run_kind [12];
@@ -309,7 +347,7 @@ module lane_gating_tb;
   bit member_wrong [12];
 
   // phase settings
-  int weights [3][ACTIONS];
+  int weights [4][ACTIONS];
   int b3_error_rate;
   int member_error_rate;
   int group_rate;
@@ -371,6 +409,7 @@ module lane_gating_tb;
   endfunction
 
   function automatic longint rate(input int ppm);
+    void'(checked("line offset", ppm, -OFFSET_PPM_LIMIT, OFFSET_PPM_LIMIT));
     return longint'(4294967296.0 * 77.76 / 115.0 * (1.0 + ppm * 1.0e-6));
   endfunction
 
@@ -394,10 +433,10 @@ module lane_gating_tb;
     int choice;
     choice = pick(0, 9);
     if (choice < 3)
-      return pick(0, 782);
+      return pick(0, POINTER_MAX);
     if (choice < 5)
-      return chance(500) ? pick(0, 3) : pick(779, 782);
-    return (near + 783 + pick(-16, 16)) % 783;
+      return chance(500) ? pick(0, 3) : pick(POINTER_MAX - 3, POINTER_MAX);
+    return pick_legal("near pointer", near - 16, near + 16, 0, POINTER_MAX);
   endfunction
 
   function automatic int pick_action(input int slot);
@@ -480,6 +519,7 @@ module lane_gating_tb;
       NEAR_CODES: flag = 4'b0110 ^ (4'd1 << pick(0, 3));
       default: ;
     endcase
+    void'(checked("pointer", up_pointer[slot], 0, POINTER_MAX));
 
     if (ais_on[slot]) begin
       h2_byte[slot] = 8'hFF;
@@ -503,6 +543,8 @@ module lane_gating_tb;
       if (after_j1[owner] == 87)
         value = last_parity[owner] ^ (chance(b3_error_rate) ? 8'(pick(1, 255)) : 8'h00);
     end
+    if (overflow_run && slot == owner && have_j1[owner])
+      value = spe_pattern(after_j1[owner]);
     if (ais_on[owner])
       value = 8'hFF;
     parity[owner] ^= value;
@@ -566,7 +608,21 @@ module lane_gating_tb;
       member_wrong[slot] = style >= 7 && chance(250);
     end
 
-    rx_step = rate(pick_offset());
+    // members that disagree with GROUPS get their group turned on and long enough to reach the concatenation limit
+    if (style >= 7) begin
+      phase_left = pick(10 * FRAME_CYCLES, 16 * FRAME_CYCLES);
+      for (int slot = 4; slot < 12; slot++)
+        if (member_wrong[slot])
+          groups[sts12 ? slot % 4 : 4 * (slot % 4)] = 1'b1;
+    end
+
+    // every eighth phase the line drifts far enough to slip the stores, slow and fast in turn
+    if (phases % 8 == 0) begin
+      rx_step = rate(phases % 16 == 0 ? OFFSET_PPM_LIMIT : -OFFSET_PPM_LIMIT);
+      phase_left = pick(4 * FRAME_CYCLES, 10 * FRAME_CYCLES);
+    end else begin
+      rx_step = rate(pick_offset());
+    end
     tx_step = rate(0);
     b3_error_rate = chance(500) ? 0 : pick(50, 400);
     member_error_rate = style < 7 ? 0 : pick(10, 200);
@@ -598,7 +654,8 @@ module lane_gating_tb;
     for (int engine = 0; engine < N_ENGINES; engine++) begin
       eng_running[engine] = chance(engine_run_rate);
       eng_op[2 * engine +: 2] = pick_op();
-      eng_delta[8 * engine +: 8] = chance(800) ? 8'(pick(-20, 20)) : 8'($urandom);
+      eng_delta[8 * engine +: 8] = chance(800) ? 8'(pick_legal("engine delta", -20, 20, DELTA_MIN, DELTA_MAX))
+                                                 : 8'($urandom);
     end
   endtask
 
@@ -852,6 +909,272 @@ module lane_gating_tb;
       lof_left--;
   endtask
 
+  // overflow run: the slots' transmitted bytes, taken in issue order, checked against the pattern of offsets from
+  // J1 that the upstream payload carries, through the store's overflow, re-acquire and the return of the traffic
+  localparam int OVERFLOW_PPM = 3000;
+  localparam int START_FRAMES = 24;
+  localparam int CLEAN_FRAMES = 4;
+  localparam int OVERFLOW_FRAMES = 40;
+  localparam int RESUME_FRAMES = 12;
+  localparam int CHECKED_FRAMES = 8;
+
+  typedef struct packed {
+    logic [3:0] row;
+    logic [6:0] col;
+    logic [3:0] k;
+  } issue_t;
+
+  issue_t issued [$];
+
+  int tx_pointer [12];
+  int tx_pointer_next [12];
+  int tx_adjust [12];
+  logic [7:0] tx_h1 [12];
+  bit tx_spe [12];
+  longint spe_bytes [12];
+  longint ais_starts [12];
+  longint spe_starts [12];
+  bit slip_seen [12];
+  bit reacquire_seen [12];
+  longint resumed_bytes [12];
+  int traffic_errors = 0;
+
+  // steps: 0 start, 1 clean traffic, 2 receive fast until every store overflows, 3 re-acquire, 4 traffic again
+  int overflow_step = 0;
+  int step_cycles = 0;
+  int spe_starts_before [12];
+
+  task automatic traffic_error(input int cycle, input string text);
+    traffic_errors++;
+    if (traffic_errors <= 10)
+      $display("traffic error at cycle %0d: %s", cycle, text);
+  endtask
+
+  task automatic start_ais(input int cycle, input int slot);
+    tx_spe[slot] = 0;
+    ais_starts[slot]++;
+    if (overflow_step != 2 && overflow_step != 3)
+      traffic_error(cycle, $sformatf("slot %0d turns to path AIS outside the overflow", slot));
+  endtask
+
+  // payload byte at position pos (H3 is -1)
+  task automatic check_payload(input int cycle, input int slot, input int pos, input logic [7:0] data);
+    logic [7:0] expected;
+    if (!tx_spe[slot]) begin
+      if (data !== 8'hFF)
+        traffic_error(cycle, $sformatf("slot %0d sends %0h at position %0d in path AIS", slot, data, pos));
+      return;
+    end
+    expected = spe_pattern((pos - tx_pointer[slot] + 2 * 783) % 783);
+    if (data === expected) begin
+      spe_bytes[slot]++;
+      if (overflow_step == 4)
+        resumed_bytes[slot]++;
+    end else if (data === 8'hFF) begin
+      start_ais(cycle, slot);
+    end else begin
+      traffic_error(cycle, $sformatf("slot %0d sends %0h at position %0d, %0h expected from pointer %0d", slot, data,
+                                     pos, expected, tx_pointer[slot]));
+    end
+  endtask
+
+  task automatic check_pointer(input int cycle, input int slot, input logic [7:0] h2);
+    logic [9:0] value;
+    value = {tx_h1[slot][1:0], h2};
+
+    if (tx_h1[slot] == 8'hFF && h2 == 8'hFF) begin
+      if (tx_spe[slot])
+        start_ais(cycle, slot);
+      tx_adjust[slot] = AIS;
+      return;
+    end
+    if (tx_h1[slot][3:2] != 2'b00)
+      traffic_error(cycle, $sformatf("slot %0d sends ss bits %0b", slot, tx_h1[slot][3:2]));
+
+    tx_pointer_next[slot] = tx_pointer[slot];
+    tx_adjust[slot] = STEADY;
+    case (tx_h1[slot][7:4])
+      4'b1001: begin
+        if (value > POINTER_MAX)
+          traffic_error(cycle, $sformatf("slot %0d sends NDF with pointer %0d", slot, value));
+        if (!tx_spe[slot])
+          spe_starts[slot]++;
+        tx_spe[slot] = 1;
+        tx_adjust[slot] = NDF;
+        tx_pointer_next[slot] = value;
+      end
+      4'b0110: begin
+        if (!tx_spe[slot])
+          traffic_error(cycle, $sformatf("slot %0d leaves path AIS without NDF", slot));
+        else if (value == (10'(tx_pointer[slot]) ^ I_BITS)) begin
+          tx_adjust[slot] = INC;
+          tx_pointer_next[slot] = pointer_step(tx_pointer[slot], 1);
+        end else if (value == (10'(tx_pointer[slot]) ^ D_BITS)) begin
+          tx_adjust[slot] = DEC;
+          tx_pointer_next[slot] = pointer_step(tx_pointer[slot], 0);
+        end else if (value != 10'(tx_pointer[slot]))
+          traffic_error(cycle, $sformatf("slot %0d moves from pointer %0d to %0d without NDF", slot,
+                                         tx_pointer[slot], value));
+      end
+      default: traffic_error(cycle, $sformatf("slot %0d sends NDF bits %4b", slot, tx_h1[slot][7:4]));
+    endcase
+  endtask
+
+  // the pointer takes its new value at the justification opportunity, where the SPE bytes shift
+  task automatic check_transmitted(input int cycle, input issue_t word, input logic [7:0] data, input bit is_h);
+    int slot, row, col;
+    slot = word.k;
+    row = word.row;
+    col = word.col;
+
+    if (is_h !== (row == 3 && col < 3))
+      traffic_error(cycle, $sformatf("H byte flag %b on row %0d column %0d", is_h, row, col));
+
+    if (row == 3 && col == 0) begin
+      tx_h1[slot] = data;
+    end else if (row == 3 && col == 1) begin
+      check_pointer(cycle, slot, data);
+    end else if (row == 3 && col == 2) begin
+      if (tx_spe[slot] && tx_adjust[slot] == DEC) begin
+        tx_pointer[slot] = tx_pointer_next[slot];
+        check_payload(cycle, slot, -1, data);
+      end else if (tx_spe[slot] && data !== 8'h00) begin
+        traffic_error(cycle, $sformatf("slot %0d sends H3 %0h without a negative justification", slot, data));
+      end else if (!tx_spe[slot] && data !== 8'hFF) begin
+        traffic_error(cycle, $sformatf("slot %0d sends H3 %0h in path AIS", slot, data));
+      end
+    end else if (col >= 3) begin
+      if (row == 3 && col == 3 && tx_spe[slot]) begin
+        tx_pointer[slot] = tx_pointer_next[slot];
+        if (tx_adjust[slot] == INC) begin
+          if (data !== 8'h00)
+            traffic_error(cycle, $sformatf("slot %0d sends stuff byte %0h", slot, data));
+          return;
+        end
+      end
+      check_payload(cycle, slot, position(row, col), data);
+    end
+  endtask
+
+  // the status port is read one slot a cycle, in turn
+  task automatic check_traffic(input int cycle);
+    int slot;
+
+    if (gated_txl_valid) begin
+      if (issued.size() == 0)
+        traffic_error(cycle, "a transmitted byte without an issued word");
+      else
+        check_transmitted(cycle, issued.pop_front(), gated_txl_byte, gated_txl_is_h);
+    end
+
+    slot = status_k;
+    if (slot < 12) begin
+      if (gated_status_tx[18])
+        slip_seen[slot] = 1;
+      if (gated_status_tx[16] && overflow_step >= 2)
+        reacquire_seen[slot] = 1;
+      if (gated_status_tx[16] && (overflow_step == 1 || overflow_step == 4))
+        traffic_error(cycle, $sformatf("slot %0d in re-acquire", slot));
+      if (gated_status_tx[18] && overflow_step < 2)
+        traffic_error(cycle, $sformatf("slot %0d slips before the receive side runs fast", slot));
+    end
+    if ((gated_ev_tx_valid && gated_ev_tx_index == 8'd247) || (gated_ev_rx_valid && gated_ev_rx_index == 8'd247
+        && overflow_step != 2 && overflow_step != 3))
+      traffic_error(cycle, "an overflow or underflow outside the fast receive");
+  endtask
+
+  function automatic bit all_slots(input bit flags [12]);
+    for (int slot = 0; slot < 12; slot++)
+      if (!flags[slot])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic next_overflow_step(input int cycle);
+    bit done [12];
+    int limit;
+
+    step_cycles++;
+    case (overflow_step)
+      0: begin
+        for (int slot = 0; slot < 12; slot++)
+          done[slot] = tx_spe[slot];
+        limit = START_FRAMES;
+      end
+      1: begin
+        for (int slot = 0; slot < 12; slot++)
+          done[slot] = step_cycles >= CLEAN_FRAMES * FRAME_CYCLES;
+        limit = CLEAN_FRAMES + 1;
+      end
+      2: begin
+        for (int slot = 0; slot < 12; slot++)
+          done[slot] = slip_seen[slot] && reacquire_seen[slot] && ais_starts[slot] > 0;
+        limit = OVERFLOW_FRAMES;
+      end
+      3: begin
+        for (int slot = 0; slot < 12; slot++)
+          done[slot] = tx_spe[slot] && spe_starts[slot] > spe_starts_before[slot];
+        limit = RESUME_FRAMES;
+      end
+      default: begin
+        for (int slot = 0; slot < 12; slot++)
+          done[slot] = step_cycles >= CHECKED_FRAMES * FRAME_CYCLES;
+        limit = CHECKED_FRAMES + 1;
+      end
+    endcase
+
+    if (all_slots(done)) begin
+      $display("overflow run: step %0d done at cycle %0d after %0d cycles", overflow_step, cycle, step_cycles);
+      overflow_step++;
+      step_cycles = 0;
+      if (overflow_step == 2)
+        rx_step = rate(OVERFLOW_PPM);
+      if (overflow_step == 3) begin
+        rx_step = rate(0);
+        for (int slot = 0; slot < 12; slot++)
+          spe_starts_before[slot] = spe_starts[slot];
+      end
+    end else if (step_cycles >= limit * FRAME_CYCLES) begin
+      for (int slot = 0; slot < 12; slot++)
+        if (!done[slot])
+          traffic_error(cycle, $sformatf("slot %0d not through step %0d after %0d frames", slot, overflow_step,
+                                         limit));
+      overflow_step = 5;
+    end
+  endtask
+
+  // a steady line at the transmit rate, no disturbance, no command and no change of configuration
+  task automatic overflow_settings();
+    overflow_run = 1;
+    phase_left = 1 << 30;
+    reset_configuration();
+    for (int slot = 0; slot < 12; slot++) begin
+      profile[slot] = 3;
+      member_wrong[slot] = 0;
+      tx_pointer[slot] = 0;
+      tx_pointer_next[slot] = 0;
+      tx_adjust[slot] = STEADY;
+      tx_h1[slot] = 0;
+      tx_spe[slot] = 0;
+      spe_bytes[slot] = 0;
+      ais_starts[slot] = 0;
+      spe_starts[slot] = 0;
+      slip_seen[slot] = 0;
+      reacquire_seen[slot] = 0;
+      resumed_bytes[slot] = 0;
+    end
+    rx_step = rate(0);
+    tx_step = rate(0);
+    b3_error_rate = 0;
+    member_error_rate = 0;
+    group_rate = 0;
+    config_rate = 0;
+    inject_rate = 0;
+    engine_run_rate = 0;
+    clear_rate = 0;
+    event_rate = 0;
+  endtask
+
   // gate enables, re-acquire levels and restart, registered from the conditions at the last edge
   task automatic step_control();
     bit rx_next, tx_next;
@@ -863,8 +1186,12 @@ module lane_gating_tb;
       rx_reacquire = 1;
       tx_reacquire = 1;
       lane_restart = 0;
+      rx_restart = 0;
     end else begin
-      lane_restart = (rx_next && !en_rx) || (tx_next && !en_tx);
+      rx_restart = rx_next && !en_rx;
+      lane_restart = rx_restart || (tx_next && !en_tx);
+      if (lane_restart)
+        issued.delete();
       en_rx = rx_next;
       en_tx = tx_next;
       rx_reacquire = rx_in_reset() || los || lof_left != 0 || !in_frame;
@@ -960,6 +1287,8 @@ module lane_gating_tb;
     tx_row = 4'(tx_row_now);
     tx_col = 7'(tx_col_now);
     tx_k = 4'(tx_k_now);
+    if (overflow_run && !lane_restart)
+      issued.push_back({tx_row, tx_col, tx_k});
     tx_sof = tx_row_now == 0 && tx_col_now == 0 && tx_k_now == 0;
 
     // engine commands: none in a frame that starts with injection off, else new ones during rows 0 to 2
@@ -989,6 +1318,8 @@ module lane_gating_tb;
   // what the traffic reached, from the reference's ports
   longint rx_events [5];
   longint overflows = 0;
+  longint overflow_amount = 0;
+  longint underflows = 0;
   longint tx_adjustments = 0;
   longint held_events = 0;
   longint slip_events = 0;
@@ -999,12 +1330,16 @@ module lane_gating_tb;
   always @(posedge clk)
     if (core_rst_n) begin
       if (reference_ev_rx_valid) begin
-        if (reference_ev_rx_index == 8'd247)
+        if (reference_ev_rx_index == 8'd247) begin
           overflows++;
-        else
+          overflow_amount += reference_ev_rx_amount;
+        end else begin
           rx_events[reference_ev_rx_index % 5]++;
+        end
       end
-      if (reference_ev_tx_valid && reference_ev_tx_index != 8'd247)
+      if (reference_ev_tx_valid && reference_ev_tx_index == 8'd247)
+        underflows++;
+      else if (reference_ev_tx_valid)
         tx_adjustments++;
       held_events += reference_held_event;
       slip_events += reference_slip_event;
@@ -1086,14 +1421,15 @@ module lane_gating_tb;
       seed = SEED_DEFAULT;
     void'($urandom(seed));
 
-    // action weights of the quiet, moving and hostile slot profiles:
+    // action weights of the quiet, moving, hostile and steady slot profiles:
     // steady, inc, dec, NDF, new pointer, invalid, AIS, NDF invalid, near codes
     weights[0] = '{90, 3, 3, 1, 0, 1, 0, 0, 2};
     weights[1] = '{40, 20, 20, 6, 3, 3, 1, 1, 6};
     weights[2] = '{30, 8, 8, 6, 10, 15, 10, 8, 5};
+    weights[3] = '{1, 0, 0, 0, 0, 0, 0, 0, 0};
 
     for (int slot = 0; slot < 12; slot++) begin
-      up_pointer[slot] = pick(0, 782);
+      up_pointer[slot] = pick(0, POINTER_MAX);
       up_spe_pointer[slot] = up_pointer[slot];
       run_kind[slot] = STEADY;
       run_left[slot] = 0;
@@ -1114,6 +1450,8 @@ module lane_gating_tb;
     for (int state = 0; state < 3; state++)
       rx_state_seen[state] = 0;
     new_phase();
+    if ($test$plusargs("overflow"))
+      overflow_settings();
     lose_frame(FRAME_CYCLES);
 
     // chip reset held from power-up, with the clocks running
@@ -1125,7 +1463,11 @@ module lane_gating_tb;
     for (cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
       check_cycle(cycle);
-      if (mismatches > 0)
+      if (overflow_run) begin
+        check_traffic(cycle);
+        next_overflow_step(cycle);
+      end
+      if (mismatches > 0 || overflow_step == 5)
         break;
 
       if (--phase_left <= 0)
@@ -1134,12 +1476,15 @@ module lane_gating_tb;
       step_resets();
       step_event();
       step_configuration();
+      if (overflow_run)
+        status_k = 4'(cycle % 12);
       step_receive();
       step_transmit();
     end
 
     exercised = 1;
-    exercised &= gate_used("generator slot", gen_closed, gen_opened, gen_ever_open);
+    if (!overflow_run)
+      exercised &= gate_used("generator slot", gen_closed, gen_opened, gen_ever_open);
 
     $display("%0d cycles in %0d phases (%0d in STS-12), %0d receive frames passed on, %0d transmit frames",
              cycle, phases, sts12_cycles, rx_frames, tx_frames);
@@ -1148,14 +1493,31 @@ module lane_gating_tb;
              event_count[MODE_CHANGE], event_count[LOS], event_count[OOF], event_count[BIST]);
     $display("receive events: %0d B3, %0d increments, %0d decrements, %0d NDF, %0d overflows",
              rx_events[0], rx_events[1], rx_events[2], rx_events[3], overflows);
-    $display("transmit: %0d adjustments, %0d held, %0d slips; status cycles NORM %0d AIS %0d LOP %0d, running %0d",
-             tx_adjustments, held_events, slip_events, rx_state_seen[0], rx_state_seen[1], rx_state_seen[2],
-             tx_running_seen);
+    $display("transmit: %0d adjustments, %0d held, %0d slips, %0d underflows; status cycles NORM %0d AIS %0d LOP %0d, running %0d",
+             tx_adjustments, held_events, slip_events, underflows, rx_state_seen[0], rx_state_seen[1],
+             rx_state_seen[2], tx_running_seen);
     $display("slot cases: %0d B3 clears, %0d B3 offset clears, %0d pending commands dropped, %0d cycles at the concatenation limit, %0d held and %0d slip clears, %0d GROUPS bit changes",
              b3_cleared, offset_cleared, pending_dropped, concat_limit, held_cleared, slip_cleared, group_changes);
+    $display("%0d draws checked, %0d out of range", draws, draws_outside);
     $display("%0d mismatches", mismatches);
 
-    if (mismatches == 0) begin
+    if (overflow_run) begin
+      $display("overflow run: %0d overflows in %0d events, %0d underflows and %0d slip pulses at the ports",
+               overflow_amount, overflows, underflows, slip_events);
+      for (int slot = 0; slot < 12; slot++)
+        $display("slot %0d: %0d SPE bytes checked, %0d after the re-acquire, %0d turns to path AIS, %0d starts with NDF, slip %0b, re-acquire %0b",
+                 slot, spe_bytes[slot], resumed_bytes[slot], ais_starts[slot], spe_starts[slot], slip_seen[slot],
+                 reacquire_seen[slot]);
+      if (overflow_step != 5)
+        traffic_error(cycle, $sformatf("run ended in step %0d", overflow_step));
+      if (overflow_amount < 12 || slip_events != overflow_amount || underflows != 0)
+        traffic_error(cycle, "overflow, underflow and slip counts at the ports disagree");
+      for (int slot = 0; slot < 12; slot++)
+        if (!slip_seen[slot] || !reacquire_seen[slot] || resumed_bytes[slot] < CHECKED_FRAMES * 700)
+          traffic_error(cycle, $sformatf("slot %0d without slip, re-acquire or traffic after it", slot));
+      $display("%0d traffic errors", traffic_errors);
+      exercised &= traffic_errors == 0;
+    end else if (mismatches == 0) begin
       exercised &= b3_cleared > 0 && offset_cleared > 0 && pending_dropped > 0 && concat_limit > 0;
       exercised &= held_cleared > 0 && slip_cleared > 0 && group_changes > 0 && overflows > 0;
       for (int kind = 0; kind < EVENT_KINDS; kind++)
@@ -1171,7 +1533,7 @@ module lane_gating_tb;
     end
 
     // the simulator's exit status follows $error, so a failure is raised as one
-    if (mismatches > 0 || !exercised) begin
+    if (mismatches > 0 || draws_outside > 0 || !exercised) begin
       $display("BENCH FAIL slot gating");
       $error("slot gating bench failed");
     end else begin

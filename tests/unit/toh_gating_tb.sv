@@ -5,6 +5,7 @@ module toh_gating_tb;
   localparam int SEED_DEFAULT = 1;
   localparam int OPEN_PERCENT_LIMIT = 95;
   localparam int FRAME_CYCLES = 14375;
+  localparam int OFFSET_PPM_LIMIT = 5000;
 
   // disturbances
   localparam int RX_RESET = 0;
@@ -412,8 +413,24 @@ module toh_gating_tb;
     return $urandom_range(0, 999) < per_mille;
   endfunction
 
+  // every draw is checked against its range, and a value outside it fails the run
+  longint draws = 0;
+  longint draws_outside = 0;
+
+  function automatic int checked(input string name, input int value, input int low, input int high);
+    draws++;
+    assert (value >= low && value <= high)
+    else begin
+      draws_outside++;
+      if (draws_outside <= 10)
+        $error("%s out of range: %0d not in %0d to %0d", name, value, low, high);
+    end
+    return value;
+  endfunction
+
+  // $urandom_range takes unsigned bounds, so signed ones are drawn as an offset from the lower bound
   function automatic int pick(input int low, input int high);
-    return $urandom_range(low, high);
+    return checked("draw", low + int'($urandom_range(0, high - low)), low, high);
   endfunction
 
   // phase settings
@@ -430,6 +447,7 @@ module toh_gating_tb;
   longint tx_phase = 0;
 
   function automatic longint rate(input int ppm);
+    void'(checked("line offset", ppm, -OFFSET_PPM_LIMIT, OFFSET_PPM_LIMIT));
     return longint'(4294967296.0 * 77.76 / 115.0 * (1.0 + ppm * 1.0e-6));
   endfunction
 
@@ -439,7 +457,7 @@ module toh_gating_tb;
   task automatic new_phase();
     phases++;
     phase_left = pick(2 * FRAME_CYCLES, 8 * FRAME_CYCLES);
-    rx_step = rate(chance(700) ? pick(-300, 300) : pick(-5000, 5000));
+    rx_step = rate(chance(700) ? pick(-300, 300) : pick(-OFFSET_PPM_LIMIT, OFFSET_PPM_LIMIT));
     tx_step = rate(0);
     b1_error_rate = chance(500) ? 0 : pick(100, 900);
     b2_error_rate = chance(400) ? 0 : pick(5, 300);
@@ -649,6 +667,7 @@ module toh_gating_tb;
   int event_left = 0;
   int event_step = 0;
   int event_count [EVENT_KINDS];
+  int events_started = 0;
 
   function automatic bit rx_in_reset();
     return !rst_rx_n || rx_release_left != 0;
@@ -804,6 +823,12 @@ module toh_gating_tb;
         11: event_kind = CAPTURE_BIST;
         default: event_kind = REPLACE_BIST;
       endcase
+
+      // every fourth disturbance is a kind not seen yet, so that every seed has each kind
+      if (++events_started % 4 == 0)
+        for (int kind = EVENT_KINDS - 1; kind >= 0; kind--)
+          if (event_count[kind] == 0)
+            event_kind = kind;
       event_count[event_kind]++;
       event_step = 0;
     end
@@ -971,6 +996,7 @@ module toh_gating_tb;
              event_count[LOS], event_count[OOF], event_count[CAPTURE_BIST], event_count[REPLACE_BIST]);
     $display("receive events: %0d B1, %0d B2; %0d single-shot captures, %0d capture reads, %0d replacement accesses",
              b1_events, b2_events, captures, cap_reads, rep_accesses);
+    $display("%0d draws checked, %0d out of range", draws, draws_outside);
     $display("%0d mismatches", mismatches);
 
     if (mismatches == 0) begin
@@ -982,7 +1008,7 @@ module toh_gating_tb;
     end
 
     // the simulator's exit status follows $error, so a failure is raised as one
-    if (mismatches > 0 || !exercised) begin
+    if (mismatches > 0 || draws_outside > 0 || !exercised) begin
       $display("BENCH FAIL overhead gating");
       $error("overhead gating bench failed");
     end else begin
