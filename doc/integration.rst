@@ -383,11 +383,12 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from a layout folder (``HANDOFF_LAYOUT``,
-the flow's final layout unless set) into build/handoff (``HANDOFF_DIR``), reads
-each back with the tool that takes it, and checks the two generated tables of
-this document. ``make signoff`` ends with it, on the final layout. The
-folder's MANIFEST names the commit, whether the working tree was clean, and
-the layout folder and step that wrote each file, with its SHA-256.
+the flow's final layout unless set) and the sign-off run on that layout
+(``HANDOFF_SIGNOFF``) into build/handoff (``HANDOFF_DIR``), reads each back
+with the tool that takes it, and checks the two generated tables of this
+document. ``make signoff`` ends with it, on the final layout. The folder's
+MANIFEST names the commit, whether the working tree was clean, and the layout
+folder and step that wrote each file, with its SHA-256.
 
 =====================  ============================================  ==========================================================
 view                   files                                         read back
@@ -397,24 +398,89 @@ GDS                    pji_chip.gds                                  KLayout: on
 LEF abstract           pji_chip.lef                                  OpenROAD: outline equal to the die, a pin with shapes for
                                                                      every port, supply pins with shapes, blockages
 Liberty models         pji_chip_slow.lib, pji_chip_typ.lib,          OpenROAD: every port a pin with a timing arc, but the two
-                       pji_chip_fast.lib                             test pins that the SDC holds at 0, VDD at the corner's core
-                                                                     voltage, IOVDD and IOVSS at the pad library's
+                       pji_chip_fast.lib                             test pins that the SDC holds at 0, every clock's minimum
+                                                                     period within its period, VDD at the corner's core
+                                                                     voltage, IOVDD and IOVSS at the pad library's; with the
+                                                                     netlist, the arcs of each port against the paths that the
+                                                                     func SDC times there
 scan-inserted netlist  pji_chip.v                                    OpenROAD: timed with each SPEF and the func SDC
-SPEF                   pji_chip_slow.spef, pji_chip_typ.spef,        OpenROAD: every net with a load annotated at each corner
-                       pji_chip_fast.spef
+SPEF                   pji_chip_slow.spef, pji_chip_typ.spef,        OpenROAD: every net of the netlist, and every driver joined
+                       pji_chip_fast.spef                            to its loads, at each corner
 SDC                    pji_chip_func.sdc, pji_chip_shift.sdc         OpenROAD: with the netlist, func at each corner and shift at
                                                                      the slow corner
 =====================  ============================================  ==========================================================
 
 Each Liberty model was written in a session with only its own corner's
 libraries loaded, from the func SDC without set_driving_cell lines, and with
-that corner's SPEF. The SPEF files are the sign-off run's own extraction of
-each corner, on which its timing was read. It leaves out the 75 nets from a
-port to its pad cell's pad pin, which are the bond pads' own metal, so a timer
-reading them takes those nets without wire. The voltage map of each model
-gives VDD the corner's core voltage and IOVDD the value of that corner's pad
-Liberty (3.0, 3.3 and 3.6 V at the slow, typical and fast corners), and the
-read-back fails on any other value.
+that corner's SPEF. The voltage map of each model gives VDD the corner's core
+voltage and IOVDD the value of that corner's pad Liberty (3.0, 3.3 and 3.6 V
+at the slow, typical and fast corners), and the read-back fails on any other
+value.
+
+The minimum period of each clock in the models is the one that the timer
+finds for the clock's own paths with the 0.5 ns input transition of the SDC,
+its setup uncertainty and its derates.
+
+==========  ========  ======  =======  ======
+clock       period    slow    typical  fast
+==========  ========  ======  =======  ======
+core_clk    8.695 ns  8.16    4.95     3.32
+rx_clk      12.86 ns  5.94    3.78     2.55
+tx_ref_clk  12.86 ns  6.53    4.05     2.67
+==========  ========  ======  =======  ======
+
+The model writer gives core_clk 9.10, 7.24 and 6.01 ns, because it takes the
+period at the largest clock transition of its tables, the input pad's limit
+of 2.33 ns. With so slow an edge the core_clk pad delays the falling edge
+1.36 ns more than with a 0.5 ns edge at the slow corner, and the rising edge
+no more, so the half-cycle paths from the falling-edge scan-in registers of
+chains 1 to 6 to the scan data pins of core_clk flip-flops set the period.
+The func SDC times these paths, because the scan data pins keep their setup
+checks with scan_en at 0. The periods of the table therefore hold only for
+clock edges of 0.5 ns or less at the pads.
+
+The arcs of each model are those of the paths that the func SDC times at the
+port, and the read-back compares them port by port with the paths that
+OpenROAD times on the netlist with that SDC.
+
+=============================  ======================================================
+port                           arcs
+=============================  ======================================================
+rx_data                        setup and hold to rx_clk
+rx_data[28]                    also setup and hold to tx_ref_clk, through the scan data
+                               pin of chain 7's first flip-flop
+tx_data                        clock to output from tx_ref_clk
+tx_clk                         from tx_ref_clk, as the forwarded clock
+rst_n                          setup to core_clk, rx_clk and tx_ref_clk, no hold
+spi_sclk, spi_cs_n, spi_mosi   setup to core_clk, no hold
+spi_miso                       clock to output from core_clk
+test_mode, scan_en             none, held at 0
+core_clk, rx_clk, tx_ref_clk   minimum period, pulse widths and clock insertion delay
+=============================  ======================================================
+
+The writer leaves out exceptions given with -to or -through, which in the func
+SDC are those of the four clock crossings and the two on spi_miso. The
+crossings lie inside the chip, and the slow model written without them is the
+same. No Liberty arc can carry the bounds of the asynchronous ports either.
+The SDC holds the paths from rst_n and the SPI inputs to their synchronizers,
+and from the SPI output register to spi_miso, within 8.0 ns without clock
+latency, and checks no hold on them. The models give these ports setup arcs
+and a clock to output arc without that bound, which sign-off met inside the
+chip. At the card's level the integrator therefore sets false paths from the
+chip's rst_n, spi_sclk, spi_cs_n and spi_mosi pins and to its spi_miso pin,
+and times none of them against a clock of the chip. The arc of spi_miso then
+only tells when the pin changes after core_clk (port timing above). The SPI
+master samples it at the next rising edge of spi_sclk, over 70 ns later at
+12.5 MHz.
+
+The SPEF files are the sign-off run's own extraction of each corner, on which
+its timing was read, with the 142 nets that the extraction leaves out added
+after it. These are the 75 nets from a port to its pad cell's pad pin, which
+the bond pad meets by abutment, the 64 unused read outputs of the elastic
+stores' SRAMs, and the outputs of a clock buffer, a buffer and an inverter
+that drive nothing. None of them has wire of its own, so each is written with
+its pins joined at zero resistance and without capacitance, as sign-off timed
+them.
 
 Open items
 ----------

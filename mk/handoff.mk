@@ -60,17 +60,24 @@ $(HANDOFF_DIR)/pji_chip_%.sdc: constraints/pji_chip_%.sdc
 	cp $< $@
 
 # Sign-off extracts each corner with that corner's wire scaling, and its timing was read on those files, so
-# they are the parasitics handed over; they must come from a run on this layout.
+# they are the parasitics handed over; they must come from a run on this layout. The extraction leaves out the
+# nets without wire, which are added with their pins so that the SPEF holds every net of the netlist.
 HANDOFF_SIGNOFF ?= build/signoff/full
 spef_corner.slow := slow_1p08V_125C
 spef_corner.typ := typ_1p20V_25C
 spef_corner.fast := fast_1p32V_m40C
 
-$(HANDOFF_DIR)/pji_chip_%.spef: $(HANDOFF_LAYOUT)/pji_chip.def
-	@mkdir -p $(@D)
+$(HANDOFF_DIR)/pji_chip_%.spef: $(HANDOFF_LAYOUT)/pji_chip.def scripts/handoff_spef.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
 	test -s $(HANDOFF_SIGNOFF)/parasitics/$(spef_corner.$*).spef
 	test $(HANDOFF_SIGNOFF)/parasitics/$(spef_corner.$*).spef -nt $<
-	cp $(HANDOFF_SIGNOFF)/parasitics/$(spef_corner.$*).spef $@
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBERTY_FILES="$(call corner_libraries,$*)" \
+		HANDOFF_NETLIST=$(HANDOFF_LAYOUT)/pji_chip.v HANDOFF_SIGNOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(spef_corner.$*).spef \
+		HANDOFF_SPEF=$@.new openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_spef.tcl \
+		> $(HANDOFF_DIR)/logs/spef_$*.log 2>&1; \
+		status=$$?; tail -n 1 $(HANDOFF_DIR)/logs/spef_$*.log; \
+		[ $$status -eq 0 ] && grep -q '^HANDOFF SPEF: ' $(HANDOFF_DIR)/logs/spef_$*.log
+	mv $@.new $@
 
 # abstract and timing models, written by the router from its own database
 $(HANDOFF_DIR)/pji_chip.lef: $(HANDOFF_LAYOUT)/pji_chip.def scripts/handoff_abstract.tcl
@@ -113,9 +120,10 @@ handoff-check-views:
 		status=$$?; grep -E '^(pass|FAIL|VIEWS|Error)' $(HANDOFF_DIR)/logs/check_views.log; \
 		[ $$status -eq 0 ] && grep -q '^VIEWS PASS' $(HANDOFF_DIR)/logs/check_views.log
 
-# the netlist with each corner's SPEF in function, and at the slow corner in shift
+# the netlist with each corner's SPEF in function, where the corner's model is held to the paths that the
+# constraints time, and at the slow corner in shift
 $(HANDOFF_TIMING_CHECKS): handoff-check-timing-%:
-	$(call handoff_timing,$*,func)
+	$(call handoff_timing,$*,func,$(HANDOFF_DIR)/pji_chip_$*.lib)
 
 handoff-check-shift:
 	$(call handoff_timing,slow,shift)
@@ -123,7 +131,7 @@ handoff-check-shift:
 handoff_timing = @mkdir -p $(HANDOFF_DIR)/logs; \
 	HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) HANDOFF_LIBERTY_FILES="$(call corner_libraries,$(1))" HANDOFF_LEFS="$(HANDOFF_LEFS)" \
 		HANDOFF_NETLIST=$(HANDOFF_DIR)/pji_chip.v HANDOFF_SPEF=$(HANDOFF_DIR)/pji_chip_$(1).spef \
-		HANDOFF_SDC=$(HANDOFF_DIR)/pji_chip_$(2).sdc \
+		HANDOFF_SDC=$(HANDOFF_DIR)/pji_chip_$(2).sdc HANDOFF_MODEL=$(3) \
 		openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_check_timing.tcl \
 		> $(HANDOFF_DIR)/logs/check_timing_$(2)_$(1).log 2>&1; \
 		status=$$?; grep -E '^(pass|FAIL|note|worst|tns|TIMING|Error)' $(HANDOFF_DIR)/logs/check_timing_$(2)_$(1).log; \
@@ -148,6 +156,7 @@ port-timing: $(HANDOFF_DIR)/pji_chip_slow.lib $(HANDOFF_DIR)/pji_chip_fast.lib $
 	python3 scripts/port_timing.py $(word 1,$^) $(word 2,$^) --sdc $(word 3,$^) --doc $(INTEGRATION_DOC)
 
 # a deleted view, a truncated model, a port missing from a model, a pad supply at the core voltage or
-# missing from a voltage map, a cut SPEF, a cut GDS and stale tables, each of which the read-back must fail
+# missing from a voltage map, a minimum period over the clock's period, an arc that the constraints do not
+# time, a cut SPEF, a SPEF without one net, a cut GDS and stale tables, each of which the read-back must fail
 handoff-cases:
 	tests/cases/handoff_cases.sh $(HANDOFF_DIR)/cases $(HANDOFF_DIR) '$(MAKE)' $(BOND_PAD_LEF)

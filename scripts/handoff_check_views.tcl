@@ -65,20 +65,28 @@ while {[gets $handle line] >= 0} {
 close $handle
 verdict [expr {[llength $ports] > 0}] "[llength $ports] ports in the netlist's header"
 
-# ports that the SDC holds constant need no arc
+# ports that the SDC holds constant need no arc, and the period of each clock port
 set held {}
+set clock_periods {}
 set handle [open $folder/pji_chip_func.sdc]
 while {[gets $handle line] >= 0} {
-    if {![string match *set_case_analysis* $line]} {
-        continue
-    }
-    if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]\s*$} $line -> names]} {
-        lappend held {*}$names
-    } else {
-        verdict 0 "set_case_analysis line read: $line"
+    if {[string match *set_case_analysis* $line]} {
+        if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]\s*$} $line -> names]} {
+            lappend held {*}$names
+        } else {
+            verdict 0 "set_case_analysis line read: $line"
+        }
+    } elseif {[string match *create_clock* $line]} {
+        if {[regexp {^\s*create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+)\s+\[get_ports\s+\{?(\S+?)\}?\]\s*$} $line \
+                -> clock period port]} {
+            dict set clock_periods $port $period
+        } else {
+            verdict 0 "create_clock line read: $line"
+        }
     }
 }
 close $handle
+verdict [expr {[dict size $clock_periods] > 0}] "clock periods in the func SDC: $clock_periods"
 
 # abstract
 read_lef $::env(HANDOFF_TECH_LEF)
@@ -172,24 +180,56 @@ foreach corner $corners {
 
     # the corner's own delays, read from the file
     set voltage ""
-    set period ""
+    set min_periods {}
     set pin ""
     set handle [open $file]
     while {[gets $handle line] >= 0} {
         regexp {^\s*nom_voltage\s*:\s*([0-9.]+)} $line -> voltage
         regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin
-        if {$pin eq "core_clk" && [string match *minimum_period* $line]} {
-            while {[gets $handle line] >= 0 && ![regexp {values\s*\(\s*"([0-9.]+)"} $line -> period]} {}
-            break
+        if {[string match *minimum_period* $line]} {
+            set values {}
+            while {[llength $values] < 2 && [gets $handle line] >= 0 && ![regexp {^\s*timing\s*\(} $line]} {
+                if {[regexp {values\s*\(\s*"([^"]*)"} $line -> value]} {
+                    lappend values $value
+                }
+            }
+            dict set min_periods $pin $values
         }
     }
     close $handle
     set expected [dict get $::env(HANDOFF_VOLTAGES) $corner]
     verdict [expr {[string is double -strict $voltage] && abs($voltage - $expected) < 0.001}] \
         "$corner: nominal voltage $voltage V, the corner's $expected V"
-    verdict [string is double -strict $period] "$corner: core_clk minimum period $period ns"
-    if {[string is double -strict $period]} {
-        lappend periods $period
+
+    # every clock of the SDC runs at its period in the model, rise and fall
+    foreach port [dict keys $clock_periods] {
+        set period [dict get $clock_periods $port]
+        if {![dict exists $min_periods $port]} {
+            verdict 0 "$corner: $port has a minimum period in the model"
+            continue
+        }
+        set values [dict get $min_periods $port]
+        set longest ""
+        foreach value $values {
+            if {![string is double -strict $value]} {
+                set longest ""
+                break
+            }
+            set longest [expr {$longest eq "" ? $value : max($longest, $value)}]
+        }
+        if {[llength $values] != 2 || $longest eq ""} {
+            verdict 0 "$corner: $port minimum period read as two numbers (read: $values)"
+            continue
+        }
+        verdict [expr {$longest <= $period}] "$corner: $port minimum period $longest ns within its period of $period ns"
+        if {$port eq "core_clk"} {
+            lappend periods $longest
+        }
+    }
+    foreach port [dict keys $min_periods] {
+        if {![dict exists $clock_periods $port]} {
+            verdict 0 "$corner: $port has a minimum period in the model but is no clock of the SDC"
+        }
     }
 
     # every supply pin of the abstract in the voltage map, the core's at the corner's voltage and the

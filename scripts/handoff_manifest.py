@@ -54,11 +54,13 @@ views = [
 for corner in corners:
     views.append(("Liberty", f"pji_chip_{corner}.lib", layout_stage,
                   f"{router} write_timing_model on {layout}/pji_chip.odb, {corner} corner alone, func SDC without "
-                  f"set_driving_cell, pad supplies at the pad library's voltages (scripts/handoff_views.tcl)"))
+                  f"set_driving_cell, minimum periods at the SDC's input transition, pad supplies at the pad "
+                  f"library's voltages (scripts/handoff_views.tcl)"))
 views.append(("netlist", "pji_chip.v", layout_stage, f"copied from {layout}/pji_chip.v"))
 for corner in corners:
     views.append(("SPEF", f"pji_chip_{corner}.spef", "sign-off",
-                  f"sign-off's extraction at the {corner} corner, copied from {arguments.signoff}/parasitics"))
+                  f"sign-off's extraction at the {corner} corner from {arguments.signoff}/parasitics, with the "
+                  f"nets without wire added (scripts/handoff_spef.tcl)"))
 views.append(("SDC", "pji_chip_func.sdc", layout_stage, "constraints/pji_chip_func.sdc, with which the layout was timed"))
 views.append(("SDC", "pji_chip_shift.sdc", "shift-repair", "constraints/pji_chip_shift.sdc, with which the shift repair stage and sign-off timed shift"))
 

@@ -80,6 +80,25 @@ grep -v '^ *voltage_map *( *"IOVDD"' "$views/pji_chip_fast.lib" > "$case/pji_chi
 expect_failure iovdd_unmapped "^FAIL: fast: IOVDD (IOVDD) is in the voltage map" \
     $make handoff-check-views HANDOFF_DIR="$case"
 
+# the slow model's core_clk minimum period as the writer gives it, at the largest clock transition of its tables
+case=$(copy_views period_over_clock)
+rm "$case/pji_chip_slow.lib"
+awk '/^ *pin *\(/ { clock = /pin *\( *"core_clk" *\)/ }
+     clock && /timing_type *: *minimum_period/ { period = 2 }
+     period && /values *\(/ { sub(/values *\( *"[^"]*"/, "values(\"9.09837\""); period-- }
+     { print }' "$views/pji_chip_slow.lib" > "$case/pji_chip_slow.lib"
+expect_failure period_over_clock "^FAIL: slow: core_clk minimum period 9.09837 ns within its period of 8.695 ns" \
+    $make handoff-check-views HANDOFF_DIR="$case"
+
+# a hold arc on rst_n in the slow model, in place of its setup arc to core_clk; the constraints time no hold there
+case=$(copy_views reset_hold_arc)
+rm "$case/pji_chip_slow.lib"
+awk '/^ *pin *\(/ { reset = /pin *\( *"rst_n" *\)/ }
+     reset && !done && /timing_type *: *setup_rising/ { sub(/setup_rising/, "hold_rising"); done = 1 }
+     { print }' "$views/pji_chip_slow.lib" > "$case/pji_chip_slow.lib"
+expect_failure reset_hold_arc "^FAIL: rst_n arcs in the model: hold core_clk, setup rx_clk, setup tx_ref_clk; timed by" \
+    $make handoff-check-timing-slow HANDOFF_DIR="$case"
+
 # the slow SPEF cut off halfway
 case=$(copy_views truncated_spef)
 rm "$case/pji_chip_slow.spef"
@@ -92,7 +111,15 @@ rm "$case/pji_chip_slow.spef"
 nets=$(grep -c '^\*D_NET' "$views/pji_chip_slow.spef")
 awk -v keep=$((nets / 2)) '/^\*D_NET/ && ++count > keep { exit } { print }' "$views/pji_chip_slow.spef" \
     > "$case/pji_chip_slow.spef"
-expect_failure half_spef "^FAIL: every net with a load annotated from the SPEF (not: " \
+expect_failure half_spef "^FAIL: every driver and its loads annotated from the SPEF (not: " \
+    $make handoff-check-timing-slow HANDOFF_DIR="$case"
+
+# the slow SPEF without the net from spi_miso's pad cell to its port
+case=$(copy_views spef_net_removed)
+rm "$case/pji_chip_slow.spef"
+awk '/^\*D_NET spi_miso / { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' "$views/pji_chip_slow.spef" \
+    > "$case/pji_chip_slow.spef"
+expect_failure spef_net_removed "^FAIL: every net of the netlist in the SPEF (.*missing: spi_miso)" \
     $make handoff-check-timing-slow HANDOFF_DIR="$case"
 
 # the GDS cut off after its first megabyte
