@@ -12,17 +12,22 @@ if [ -z "$target" ] || [ ! -f "$target" ]; then
     echo "FAIL: $fault names no RTL file on its first line"
     exit 1
 fi
+# a patched copy of the RTL lists the file under a folder of its own
+source=$target
 if ! grep -qx "$target" "$list"; then
-    echo "FAIL: $target is not in $list"
-    exit 1
+    source=$(grep -m1 "/$target\$" "$list" || true)
+    if [ -z "$source" ] || [ ! -f "$source" ]; then
+        echo "FAIL: $target is not in $list"
+        exit 1
+    fi
 fi
 
 mkdir -p "$out"
 copy=$out/$(basename "$target")
-sed -f "$fault" "$target" > "$copy"
-if cmp -s "$target" "$copy"; then
-    echo "FAIL: $fault leaves $target unchanged"
+sed -f "$fault" "$source" > "$copy"
+if cmp -s "$source" "$copy"; then
+    echo "FAIL: $fault leaves $source unchanged"
     exit 1
 fi
-sed "s|^$target\$|$copy|" "$list" > "$out/files.f"
-echo "fault $(basename "$fault" .sed): $(diff "$target" "$copy" | grep '^>' | head -1 | sed 's/^> *//')"
+sed "s|^$source\$|$copy|" "$list" > "$out/files.f"
+echo "fault $(basename "$fault" .sed): $(diff "$source" "$copy" | grep '^>' | head -1 | sed 's/^> *//')"

@@ -1,0 +1,4 @@
++test=reset_rx
++test=reset_tx
++test=reset_los
++test=reset_sts12
