@@ -312,9 +312,10 @@ and each finding was then worked through the RTL and the benches.
        bank in tx_toh.
      - risk
      - Not changed in release 1.2: the fourth level adds no toggle crossing,
-       and its enables are decoded in their own clock domain. Listed as open.
-     - not covered: no bench resets one side of each toggle with the toggle
-       at 1
+       and its enables are decoded in their own clock domain. Closed in
+       release 1.3 (reset and restart change, below).
+     - test=reset_tx (receive resets on rx_toh's frame end and frame start);
+       the other toggles by reading only
    * - 12
      - Nothing in the specification shows that the gates change no
        behaviour.
@@ -325,6 +326,130 @@ and each finding was then worked through the RTL and the benches.
        on every gate and a chip-level comparison were not written.
      - make test-slot-gating, test-toh-gating, test-fifo-gating and their
        planted faults
+
+Reset and restart change
+------------------------
+
+Release 1.3 changes what a slot does between a path's reset and its
+re-acquire, which restart reaches the interpreter and the B3 check, and the
+pass-through banks after a transmit restart (specification, Resets). The
+changed sections were reviewed against the requirements by a reviewer who had
+no part in them, with the RTL of release 1.2 and the change, and the areas
+that the change touches but had not been read (framer and LOS detector at a
+reset, the engine command into the generator, a path reset during memory BIST,
+every toggle crossing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A slot's H1 issued in the cycle before a receive reset is decided in
+       the cycle of the reset: the slot leaves RUN at the next edge, so the H1
+       goes out as path AIS, but counter 5s + 4 counts the adjustment, and
+       SLOT_TX.fill was not loaded from that last running issue.
+     - fault
+     - A decision counts only if its slot is still running at the next edge
+       (the stage-1 lead's drop term), and the fill is loaded from issues in
+       START or RUN.
+     - test=reset_rx (receive resets on every core cycle around the
+       H1 issues of row 3, each lead's counters against the adjustments
+       seen on tx_data, SLOT_TX read after each reset)
+   * - 2
+     - During OOF the write side stops before it sees re-acquire, so it never
+       discards, the read pointer returns to the slot's base, and SLOT_TX.fill
+       reads 50 at the next H1.
+     - fault
+     - The fill is loaded from issues in START or RUN only and kept through
+       re-acquire.
+     - not covered by a run: no run holds OOF without LOS
+   * - 3
+     - The issue left at the generator's first stage when LOS stops the
+       transmit clock is acted on at the restart edge: it can count an
+       adjustment that is never sent, set SLOT_TX.held and STICKY.held_seen,
+       or count an underflow after the LOS.
+     - fault
+     - The first stage's decision, start, justification, underflow and fill
+       load are masked with the restart, as its valid bit already was for the
+       next stage.
+     - test=reset_los (LOS from a line pause, zeros and a stopped rx_clk,
+       each with a command pending, counters and SLOT_TX before and after)
+   * - 4
+     - After a short OOF or LOS that the interpreter rides through in NORM,
+       the B3 check compares the parity of a partial SPE, and counter 5s + 0
+       counts errors that are not on the line.
+     - fault
+     - The B3 check takes the lane's receive restart and starts again, so the
+       first SPE after it is not checked.
+     - test=reset_los and test=reset_tx (no B3 error counted on the clean
+       line after each LOS and reset)
+   * - 5
+     - The change in the cycle of a receive reset rests on paths from the
+       reset's assertion through flip-flop clear pins (discard_q, wr_addr) to
+       the stage-1 phase, the fill and the slot gate enables, which static
+       timing does not time by default.
+     - risk
+     - Not changed: release 1.2 already had such a path into the slot gates.
+       Listed open.
+     - not covered: no timing of clear-to-output arcs, no gate-level run with
+       delays
+   * - 6
+     - With the phase forced to WAIT in the discard cycle, a slot that read a
+       byte in that issue could start re-acquire's first read at once, so
+       SLOT_TX.pointer jumped during re-acquire.
+     - risk
+     - The start needs the lead's write side not to discard.
+     - test=reset_rx (receive resets on every core cycle around the
+       H1 issues of row 3, each lead's counters against the adjustments
+       seen on tx_data, SLOT_TX read after each reset)
+   * - 7
+     - The re-acquire request follows the discard by exactly one cycle, not
+       "one or two", and at OOF, LOF and LOS the write side discards only from
+       the receive restart.
+     - ambiguity
+     - Both stated in the specification (Resets).
+     - test=reset_rx (receive resets on every core cycle around the
+       H1 issues of row 3, each lead's counters against the adjustments
+       seen on tx_data, SLOT_TX read after each reset)
+   * - 8
+     - With rx_clk stopped, STATUS.rx_in_reset stays 1 after a soft reset
+       until rx_clk runs again, so "at the latest 250 ns" does not hold, and
+       the 16 cycles count from the clear of the bit.
+     - ambiguity
+     - Stated in the interface document (Resets).
+     - not covered: no run pulses a soft reset with rx_clk stopped
+   * - 9
+     - The held and slip pulses into STICKY are plain registers on lane
+       clocks, not toggles, so a pulse held over a clock stop can hide a
+       second event from STICKY's edge detector.
+     - risk
+     - Not changed. The masks of finding 3 remove the stale second event at
+       the restart edge that the reviewer's case needs. Listed open.
+     - not covered: no run clears STICKY during a LOS
+
+Toggle crossings (open finding 11 of the fourth gating level): every toggle
+of rx_toh (B1, B2, frame, pass-through byte, frame end, capture write and
+done) shares the receive reset with its seen register, so a receive reset
+clears both, makes no event and promotes no bank, and loses only an event
+toggled on the reset's edge, which the specification lists. tx_toh's clock
+toggle has sides on different resets, so a transmit reset alone gives one
+false tick, which reaches nothing because the same reset clears read_en. The
+FIFO Gray pointers lose no word beyond the stated flush. Finding 11 is closed
+on this reading.
+
+Checked and found sound in the same review: the change for group leads and
+members in STS-48 and STS-12, both resets together and a change of
+CTRL.sts12, the extra transmit edge at LOS, the engine command selected one
+issue ahead, the framer and LOS detector at a receive reset and at LOS, and
+memory BIST with a path reset. Not reached: the counter updater at a clear
+that meets a reset, SPI and register-bank sequencing across rst_n, the
+replace-bit reads and the scrambler at a restart, the receive FIFO's upper
+byte at a change of CTRL.sts12, and STATUS.in_frame timing.
 
 Found in verification and sign-off
 ----------------------------------
@@ -382,6 +507,42 @@ Found in verification and sign-off
        re-acquire clears a pending command on that edge.
      - test=los (SLOT_TX of every slot read during a held LOS, with a
        command pending on slot 5)
+   * - 6
+     - A receive reset alone in the cycle of a slot's transmit issue: the
+       write pointer is already back at offset 0 while the generator's first
+       stage still holds RUN, so the slot reported an underflow (SLOT_TX.slip,
+       STICKY.slip_seen, counter 247), counted an adjustment that went out as
+       path AIS (counter 5s + 4) and loaded SLOT_TX.fill above 40 (60 in the
+       failing run).
+     - serious
+     - The issue of a slot whose write side discards takes the slot as
+       waiting; the fill is loaded from running issues only (specification,
+       Resets).
+     - test=reset_rx, which fails on release 1.2 (make test-reset-base)
+   * - 7
+     - A transmit reset alone, or any transmit lane gate restart, dropped a
+       received word at the interpreter, since every lane unit took the OR of
+       both restarts: counter 5s + 0 counted B3 errors on a clean line (5 in
+       the failing run) and a dropped H2 lost a pointer movement.
+     - serious
+     - The interpreter and the B3 check take the receive restart alone.
+     - test=reset_tx, which fails on release 1.2
+   * - 8
+     - A transmit clock restart left the last complete pass-through bank
+       valid, so the first frame after it sent the bytes of a frame received
+       before the stop (376 us before, in the failing run).
+     - moderate
+     - The restart clears the bank's validity.
+     - test=reset_los, which fails on release 1.2
+   * - 9
+     - Events in flight at a receive reset are lost: a pass-through frame
+       end in the reset's cycle, rx_toh's pending events (a frame start for
+       counter 242) and a store overflow in the cycle before the reset.
+     - minor
+     - The specification states the loss (Resets); a reset empties what
+       the events concern.
+     - test=reset_tx (receive resets on the frame end and the frame start),
+       test=reset_rx
 
 The testbench may not reach inside the chip in sign-off, so checks that only
 the inside can show stand in tb/probe_tb.sv, which wraps the testbench, binds
