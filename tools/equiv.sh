@@ -77,5 +77,10 @@ JOB
 cd "$work"
 eqcheck --config rtl.yaml > rtl.out 2>&1 || { tail -5 rtl.out; exit 1; }
 grep -m1 "Verdict" rtl.out
-eqcheck --config layout.yaml > layout.out 2>&1 || { tail -5 layout.out; exit 1; }
+# a proof that ends in a difference says so in the project's words, so that a bad input can be told from a crash
+eqcheck --config layout.yaml > layout.out 2>&1 || {
+    tail -5 layout.out
+    if grep -q "NOT-EQUIVALENT" layout.out; then echo "equivalence: the layout netlist differs from the synthesized one"; fi
+    exit 1
+}
 grep -m1 "Verdict" layout.out
