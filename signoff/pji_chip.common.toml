@@ -1,4 +1,3 @@
-design = "design.json"
 # a flat die of 7.5 mm2 and 100,000 cells
 patience = 2
 

@@ -1,4 +1,5 @@
 include = ["signoff/pji_chip.limits.toml", "signoff/pji_chip.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/pji_chip.v"
