@@ -365,7 +365,7 @@ image: $(BUILD)/place/place.def
 		$(BUILD)/place/setup.rpt; } > runs/pji_chip_placed_paths.rpt
 
 # checks of the layout and its netlist
-include mk/netlist.mk mk/layout_checks.mk mk/gds.mk mk/power.mk mk/handoff.mk
+include mk/netlist.mk mk/layout_checks.mk mk/gds.mk mk/power.mk mk/handoff.mk mk/eco2.mk mk/reset_tests.mk
 
 # picture of the routed layout for the README
 image-final: $(BUILD)/final/pji_chip.def
@@ -373,7 +373,7 @@ image-final: $(BUILD)/final/pji_chip.def
 		openroad -exit -no_splash -threads $(THREADS) flow/image.tcl > $(BUILD)/final/image.log 2>&1
 	convert $(BUILD)/final/routed.png -resize 60% -colors 32 -strip PNG8:runs/pji_chip_routed.png
 
-ci: bench place shift check-floorplan check-floorplan-cases checks early equiv
+ci: bench place shift check-floorplan check-floorplan-cases checks early equiv bench-eco2
 
 # the whole sign-off on the final layout, then the project's own checks of it; the verdict is sign-off's
 FINAL_CHECKS := check-floorplan check-gating check-xprop-netlist check-scan-shift check-bist-netlist check-clocks \
@@ -406,14 +406,36 @@ check-pending-rows-cases:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-# The own checks run beside the sign-off, and the hand-off reads its extraction.
+# The own checks of the ECO's layout read its netlist, extraction and GDS and the patched RTL, each in build
+# folders of its own, and hold idle and STS-12 power to release 1.2's figures. The ECO adds the reset runs, the
+# latency at every offset and the gating benches on three seeds, on the patched RTL.
+ECO2_LAYOUT := build/eco2/final
+ECO2_CHECK_VARS = FINAL_LAYOUT=$(ECO2_LAYOUT) RTL_LIST=build/eco2/src/files.txt CHECKS=build/checks_eco2 \
+	POWER_BUILD=build/power_eco2 NETSIM=build/netsim_eco2 LAYOUT_CHECKS=build/laychk_eco2 \
+	POWER_IDLE_MAX_MW=10.98 POWER_STS12_MAX_MW=34.53 \
+	FINAL_CHECKS="$(FINAL_CHECKS) test-latency test-reset test-gating-seeds" \
+	FINAL_CHECK_CASES="$(FINAL_CHECK_CASES) test-reset-base"
+ECO2_HANDOFF_VARS = HANDOFF_LAYOUT=$(ECO2_LAYOUT) GDS_DEF=$(ECO2_LAYOUT)/pji_chip.def GDS_OUT=$(ECO2_LAYOUT)/pji_chip.gds \
+	HANDOFF_SIGNOFF=build/signoff/full_eco2
+
+# Release 1.2 is rebuilt from the locked RTL and signed off, with the checksum of its final DEF in the log, and
+# the gating benches on three seeds on its RTL. The ECO is then built on that database and signed off, with the
+# own checks beside it and the hand-off from its layout. The verdicts are sign-off's.
 signoff: $(BUILD)/final/pji_chip.gds
 	@mkdir -p build/signoff
+	sha256sum $(BUILD)/final/pji_chip.def
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS) > build/signoff/full.log 2>&1 & \
 		level=$$!; \
-		$(MAKE) final-checks > build/signoff/final_checks.log 2>&1; checks=$$?; \
-		wait $$level; status=$$?; \
-		tail -n 3 build/signoff/full.log; grep -E '^(pass|FAIL|pending)' build/signoff/final_checks.log | tail -n 30; \
-		$(MAKE) handoff && $(MAKE) handoff-cases; handoff=$$?; \
-		echo "sign-off exit $$status, own checks exit $$checks, hand-off exit $$handoff"; \
-		[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$handoff -eq 0 ]
+		$(MAKE) test-gating-seeds CHECKS=build/checks > build/signoff/gating_seeds.log 2>&1; seeds=$$?; \
+		wait $$level; status=$$?; tail -n 3 build/signoff/full.log; \
+		$(MAKE) eco2 > build/signoff/eco2.log 2>&1; eco=$$?; grep -E '^(eco2|FAIL|pass)' build/signoff/eco2.log | tail -n 20; \
+		signoff run $(ECO2_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/full_eco2 $(SIGNOFF_ARGS) > build/signoff/full_eco2.log 2>&1 & \
+		level=$$!; \
+		$(MAKE) final-checks $(ECO2_CHECK_VARS) > build/signoff/final_checks.log 2>&1; checks=$$?; \
+		wait $$level; eco_status=$$?; \
+		tail -n 3 build/signoff/full_eco2.log; grep -E '^(pass|FAIL|pending)' build/signoff/final_checks.log | tail -n 40; \
+		$(MAKE) handoff $(ECO2_HANDOFF_VARS) && $(MAKE) handoff-cases $(ECO2_HANDOFF_VARS); handoff=$$?; \
+		echo "pji_chip sign-off exit $$status, gating seeds exit $$seeds, ECO exit $$eco,"; \
+		echo "pji_chip_eco2 sign-off exit $$eco_status, own checks exit $$checks, hand-off exit $$handoff"; \
+		[ $$status -eq 0 ] && [ $$seeds -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$checks -eq 0 ] && \
+			[ $$handoff -eq 0 ]
