@@ -57,6 +57,7 @@ rec4                  shift repair  +1.08   0       +0.10     n/a       n/a   n/
 rec4                  global route  -0.42   -4.56   +0.01     0 (2)     n/a   n/a
 rec4                  ECO           -0.23   -2.02   +0.03     0         0     n/a
 rec4                  final         -0.04   -0.04   +0.22     0         0     2,499,030 (1)
+eco2 trial (6)        ECO final     +0.63   0       +0.09     n/a       0     n/a
 ====================  ============  ======  ======  ========  ========  ====  =============
 
 (1) Design area with the macros, as ``report_design_area`` gives it (58% to
@@ -74,6 +75,11 @@ had the skew bound of 0.1 ns without a slew aim. (5) The layout of release 1.2, 
 which the release run rel5 rebuilt byte for byte; the trials between p1 and it are in
 ``power_recovery.rst``. In 1.2 the global route's 1,371 gcell edges over the
 adjusted capacity (by 1,466 tracks) all have free tracks.
+
+(6) The first trial of release 1.3's ECO on rec4's database, with the first
+version of the RTL patch and a hand-written edit of 153 cells: plain timing
+on its own extraction, setup at the slow corner and hold at the fast one in
+function, one corner at a time (``eco2.rst``).
 
 Up to rel4, the final stage's figures were read at the slow corner alone on
 plain tables and, as its log shows (STA-9772 after the extraction), before
@@ -101,6 +107,10 @@ Records:
   stay at the 1.1 release commit b036980.
 - ``power_recovery.rst``: the power diagnosis of 1.1's layout by register
   bank, the gates of release 1.2, the layouts built for it and their power.
+- ``eco2.rst``: the reset faults of release 1.2, their failing runs, the
+  ECO's RTL patch and netlist edit, and its first trial on 1.2's database.
+- ``eco2_plan.rst``: the planned netlist edit of the first trial, with the
+  counts that bound the ECO level's goals.
 
 ``signoff.csv`` is written by ``signoff run signoff/pji_chip.toml --record``.
 Its rows come from the recording run rec4 on the layout of release 1.2

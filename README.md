@@ -10,7 +10,9 @@ corrupted by mask, transport overhead is generated, replaced, passed through
 or captured, and the frame leaves rescrambled on the card's 77.76 MHz
 reference. The same pins carry the card's STM-4 port as STS-12 on lane 0. The
 chip is one flat level in IHP SG13G2 with a 91-pad ring and eight SRAM
-macros, configured over an SPI slave. Release 1.2, which cuts full-load
+macros, configured over an SPI slave. Release 1.3, in progress, fixes three
+reset and restart faults by a functional ECO on release 1.2's routed
+database (its state is under Status). Release 1.2, which cuts full-load
 power by 17% with clock gates on rarely written register banks in a rebuilt
 layout, is described in [doc/release-1.2.rst](doc/release-1.2.rst), release
 1.1, release 1.0 with one clock ECO on its routed database, in
@@ -158,6 +160,71 @@ side and the second was stopped for memory; rel4 runs them one after the
 other. Release 1.2's recording run rec4 and release run rel5 are in the same
 record.
 
+Release 1.3, in progress. Verification found three faults of release 1.2 at
+resets and restarts, which a reading of the RTL against the specification's
+reset rules had given: a receive reset alone in the cycle of a slot's
+transmit issue let the slot report an underflow, count an adjustment that
+went out as path AIS and show SLOT_TX.fill above 40; a transmit reset or
+transmit lane restart alone dropped a received word at the interpreter, so
+B3 errors were counted on a clean line; and a transmit restart sent the
+pass-through bytes of a frame received before the stop. They are fixed as an
+ECO on 1.2's routed database, so `rtl/` and `tb/` stay as 1.2 left them and
+`make` rebuilds 1.2's layout; the RTL and testbench changes are patches in
+`eco/` that make applies to a copy (`make eco2-src`). Closed so far:
+
+- The specification states the fixed behaviour (specification, Resets: which
+  restart reaches which unit, a slot between a reset and its re-acquire, the
+  pass-through banks at a restart, and what each reset clears and loses), and
+  the interface document's reset table says what SLOT_TX and STICKY keep.
+- A design review of the change by a reviewer new to it, with nine findings,
+  four of them faults that the RTL patch also fixes, two risks listed open and
+  two ambiguities settled in the specification; the toggle crossings were
+  read one by one and the open finding on them is closed
+  ([doc/design_review.rst](doc/design_review.rst), reset and restart change).
+- Four reset and restart runs in the test patch (`eco/tb.patch`,
+  `eco/runs.txt`): receive resets at their minimum length swept over the H1
+  issues of row 3 in STS-48 with groups and in STS-12, transmit resets whose
+  restart meets the received pointer bytes, receive resets on rx_toh's frame
+  end and start, both together, and LOS from a line pause, zeros and a
+  stopped rx_clk with a command pending and the transmit restart after each,
+  each with an SPI access stepping across the release. `make test-reset-base`
+  runs them on 1.2's RTL, where each of the three faults shows with its line,
+  and `make test-reset` on the patched RTL, where all four pass, as they do in
+  Verilator through sign-off's bench check of level pji_chip_eco2.
+- The RTL patch (`eco/rtl.patch`) and the ECO's sign-off level
+  (`signoff/pji_chip_eco2.toml`, with the same limits and a frozen table on
+  1.2's final DEF). Its lock, design, bench, coverage and mutants checks
+  passed on the patched RTL and testbench (run lead/bench_eco2_try on
+  01499f4 and a5a2edc's test patch: 12 of 12 runs, 2,488.4 Mb/s, mutants
+  above both bars with eight survivors); CI runs them (`make bench-eco2`).
+- The hand-off models: each clock's minimum period is taken at the
+  constraints' 0.5 ns clock edge, not at the pad's 2.33 ns limit, which had
+  given the slow model 9.10 ns for core_clk through half-cycle scan-data paths
+  (now 8.16 ns against 8.695 ns), and the read-back checks every clock's
+  period and every port's arcs against what the constraints time; the
+  hand-off SPEF holds every net of the hand-off netlist (142 added), and the
+  read-back fails on a missing one ([doc/integration.rst](doc/integration.rst)).
+- The gating benches draw within the legal ranges (the old helper's unsigned
+  bounds failed the new range check 414 times in a million cycles), the lane
+  bench overflows every slot's store on purpose and follows each slot's bytes
+  through re-acquire, and `make test-gating-seeds` runs every gating bench on
+  seeds 1 to 3; all pass on the base and the patched RTL.
+
+Open in release 1.3: the ECO's netlist edit, placement and routing on 1.2's
+database (the scripts in `mk/eco2.mk` and `flow/eco2_*.tcl`), its equivalence
+proof, sign-off of level pji_chip_eco2 with the own checks and the hand-off on
+the ECO's layout, the recording run of that level and the release run. The
+reset runs take 36 to 67 s each in Verilator, against about 70 s for the
+eight runs of 1.2 together, which slows sign-off's mutant and gate-level
+checks; two new mutant survivors at the patched level (lane 3's read_hold of
+slot 0 stuck at 0, rx_toh's capture_load stuck at 1 in the capture assembly)
+have no better test yet. Weaknesses of the reset runs: the receive-reset
+sweep covers even core cycles in STS-48 and odd ones in STS-12, none in
+STS-48 without groups; no run holds OOF without LOS, meets an overflow with a
+receive reset, or pulses a soft reset with rx_clk stopped; the aims at reads
+and transmit restarts are open loop, and several of the new checks have not
+been seen to fail on a bad input.
+
 Open:
 
 - Size: synthesis gives 78,971 cells by sign-off's count, 2.5 times the
@@ -185,13 +252,13 @@ Open:
 - Synthesis is set to turn register enables into clock gates but infers none
   (it takes every candidate enable for late or untimed); all gates are the
   RTL's own.
-- The hand-off Liberty models carry no OCV derate, and their writer leaves
-  out the two exceptions on spi_miso; the SPEF from sign-off leaves out the
-  75 nets from the ports to their pad cells
-  ([doc/integration.rst](doc/integration.rst)). The slow model's core_clk
-  minimum period reads 9.10 ns (7.87 ns in 1.1), above the 8.695 ns period,
-  where sign-off's setup slack at the slow corner is +0.551 ns; which paths
-  the model's writer counts for it was not traced.
+- The hand-off Liberty models carry no OCV derate, and a Liberty arc can't
+  carry the 8 ns bounds of the asynchronous ports or the missing hold check
+  on spi_miso, so the integrator sets those false paths at the card's level
+  ([doc/integration.rst](doc/integration.rst)). The minimum periods hold for
+  clock edges of 0.5 ns, while the models still allow 2.33 ns at the clock
+  pins. The half-cycle paths from the scan-in retiming registers to the scan
+  data pins stay timed in function.
 - The clock stage's skew check reads global routes, which can understate the
   routed skew by far: a trial tree read 0.348 ns there and 0.547 ns once
   routed. The own check of the final layout (`make check-clocks`) is the one
@@ -210,15 +277,16 @@ Open:
   escape it by chance (one in 64 if the six pauses were independent trials;
   each simulation repeats exactly for its seed). STS-48 recovery from
   re-acquire is checked in test=pointer only.
-- Weaknesses of the gating benches: the lane and overhead benches draw some
-  offsets with a helper that takes unsigned bounds, so their "near"
-  pointers, engine deltas and line rates spread over almost the whole 32-bit
-  range, and the lane bench's store overflows come from these values. Each
-  bench runs one seed. The design review's proposed assertion on every new
-  gate and a testbench run with the new gates held open were not written.
-- The design review's finding on toggle crossings (a path reset alone while
-  its toggle is at 1) is not changed in release 1.2
-  ([doc/design_review.rst](doc/design_review.rst)).
+- Weaknesses of the gating benches: the overflow run covers STS-48 without
+  groups or commands at one rate and does not check the fill at which the
+  overflow comes; underflows are covered only by the gated-against-open
+  comparison; some coverage demands still depend on the seed. The design
+  review's proposed assertion on every new gate and a testbench run with the
+  new gates held open were not written.
+- From the review of the reset change: the cycle after a receive reset rests
+  on paths through flip-flop clear pins, which static timing does not time;
+  the held and slip pulses into STICKY are plain registers on lane clocks,
+  not toggles ([doc/design_review.rst](doc/design_review.rst)).
 
 ## Building and testing
 
@@ -238,14 +306,18 @@ SG13G2 kit is read from `$PDK_ROOT` and the flow's platform files from
 | `make check-floorplan`, `check-floorplan-cases` | floorplan and scan targets on the placed design, and the bad inputs it must fail |
 | `make checks` | clock-gating share, four-state reset and the unit tests of the counter, slot, B2 and receive FIFO gates, with their bad inputs |
 | `make test-latency` | receive FIFO read to transmit FIFO write at every bit offset |
+| `make test-gating-seeds` | every gating bench on seeds 1 to 3 (`RTL_LIST=build/eco2/src/files.txt` for the patched RTL) |
+| `make eco2-src`, `bench-eco2` | the RTL and testbench patched by `eco/` in `build/eco2/src`, and sign-off's bench checks of level pji_chip_eco2 on them |
+| `make test-reset-base`, `test-reset` | the reset runs on release 1.2's RTL, where each fault must show, and on the patched RTL, where they must pass |
+| `make eco2` | the ECO on release 1.2's routed database: synthesis of the patched RTL, netlist edit, routing of the touched nets, timing, fillers and the GDS in `build/eco2` |
 | `make early`, `make equiv` | sign-off's early run on the placed DEF, and the equivalence proof against the RTL |
-| `make ci` | bench, the flow through placement and the checks above but the latency bench (about 20 minutes) |
+| `make ci` | both levels' bench checks, the flow through placement and `make checks`, three targets at a time |
 | `make final-checks` | the project's own checks on the final layout, with their bad inputs; a miss must stand in `signoff/pending` under its target |
 | `make power-report` | standard-cell power by unit, kind and clock net for the three workloads |
 | `make power-banks` | full-load flop power by register bank, with each bank's loads counted in an RTL run of the workload |
 | `make gate-paths` | worst enable paths of the fourth-level clock gates and worst paths into their registers, at the slow and fast corners |
 | `make handoff`, `handoff-cases` | the hand-off views in `build/handoff`, each read back, and the bad inputs the read-back must fail |
-| `make signoff` | the flow to GDS, the whole `signoff run` (`SIGNOFF_ARGS=--record` or `--release`) with `make final-checks` beside it, and `make handoff` |
+| `make signoff` | the flow to GDS and the whole `signoff run` of pji_chip, then the ECO and the whole run of pji_chip_eco2 (`SIGNOFF_ARGS=--release` for both) with `make final-checks` on the ECO's layout beside it, and `make handoff` from that layout |
 | `make image`, `image-final` | the placed and routed pictures in `runs/` |
 
 Build results go to `build/`, which is never committed.
@@ -255,14 +327,15 @@ Build results go to `build/`, which is never committed.
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; `pji_chip.v` is the pad ring |
-| `tb/` | the self-checking top-level testbench and its probe wrapper |
+| `tb/` | the self-checking top-level testbench and its probe wrapper, as release 1.2 left them |
+| `eco/` | the ECO's RTL patch, its testbench patch and the list of the runs that the patch adds |
 | `tests/` | unit benches, netlist and power benches, test cases and planted faults, four-state check |
 | `model/` | frame-level reference model in Python, tested by `tests/model` |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | the layout scripts, stage by stage, the GDS stage and the picture script |
 | `scripts/` | the project's own checks, reports and hand-off scripts |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list (none in 1.2 unless a miss stands there) |
+| `signoff/` | sign-off configuration of pji_chip and of the ECO's level pji_chip_eco2, the specification's limits and the pending list (none unless a miss stands there) |
 | `runs/` | runs table, records, the sign-off record and layout pictures |
-| `mk/` | make rules of the own checks, the GDS stage, power and the hand-off |
+| `mk/` | make rules of the own checks, the GDS stage, power, the hand-off, the ECO and the reset runs |
 | `tools/` | everything that names the tools, with their versions |
