@@ -373,7 +373,7 @@ image-final: $(BUILD)/final/pji_chip.def
 		openroad -exit -no_splash -threads $(THREADS) flow/image.tcl > $(BUILD)/final/image.log 2>&1
 	convert $(BUILD)/final/routed.png -resize 60% -colors 32 -strip PNG8:runs/pji_chip_routed.png
 
-ci: bench place shift check-floorplan check-floorplan-cases checks early equiv bench-eco2
+ci: bench place shift check-floorplan check-floorplan-cases checks early equiv bench-eco2-ci
 
 # the whole sign-off on the final layout, then the project's own checks of it; the verdict is sign-off's
 FINAL_CHECKS := check-floorplan check-gating check-xprop-netlist check-scan-shift check-bist-netlist check-clocks \

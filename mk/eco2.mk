@@ -4,7 +4,7 @@ ECO2_START := $(BUILD)/final
 ECO2_SIGNOFF := signoff/pji_chip_eco2.toml
 ECO2_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch)
 
-.PHONY: eco2 eco2-src eco2-synth eco2-patch eco2-edit eco2-layout eco2-equiv eco2-equiv-cases eco2-gds bench-eco2 eco2-signoff-src eco2-signoff-layout eco2-cases
+.PHONY: eco2 eco2-src eco2-synth eco2-patch eco2-edit eco2-layout eco2-equiv eco2-equiv-cases eco2-gds bench-eco2 bench-eco2-ci eco2-signoff-src eco2-signoff-layout eco2-cases
 
 # patched copy of rtl/ and tb/, its file list and design.json
 $(ECO2)/src/inputs.sha: FORCE
@@ -203,3 +203,7 @@ eco2: eco2-src eco2-synth eco2-edit eco2-equiv eco2-timing eco2-final eco2-gds
 
 bench-eco2: eco2-src
 	signoff run $(ECO2_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench_eco2 -j $(THREADS)
+
+# CI leaves the mutants out: with the reset runs at their present length they take about 40 minutes
+bench-eco2-ci: eco2-src
+	signoff run $(ECO2_SIGNOFF) --only lock,design,bench,coverage --out build/signoff/bench_eco2 -j $(THREADS)

@@ -196,7 +196,9 @@ ECO on 1.2's routed database, so `rtl/` and `tb/` stay as 1.2 left them and
   1.2's final DEF). Its lock, design, bench, coverage and mutants checks
   passed on the patched RTL and testbench (run lead/bench_eco2_try on
   01499f4 and a5a2edc's test patch: 12 of 12 runs, 2,488.4 Mb/s, mutants
-  above both bars with eight survivors); CI runs them (`make bench-eco2`).
+  above both bars with eight survivors). CI runs the lock, design, bench and
+  coverage checks of that level (`make bench-eco2-ci`); its mutants are left
+  out of CI for now (below).
 - The hand-off models: each clock's minimum period is taken at the
   constraints' 0.5 ns clock edge, not at the pad's 2.33 ns limit, which had
   given the slow model 9.10 ns for core_clk through half-cycle scan-data paths
@@ -216,7 +218,9 @@ proof, sign-off of level pji_chip_eco2 with the own checks and the hand-off on
 the ECO's layout, the recording run of that level and the release run. The
 reset runs take 36 to 67 s each in Verilator, against about 70 s for the
 eight runs of 1.2 together, which slows sign-off's mutant and gate-level
-checks; two new mutant survivors at the patched level (lane 3's read_hold of
+checks: the mutants of level pji_chip_eco2 took 40 minutes (six jobs), so CI
+leaves them out until the runs are shorter, and they run only in `make
+bench-eco2` and the whole sign-off; two new mutant survivors at the patched level (lane 3's read_hold of
 slot 0 stuck at 0, rx_toh's capture_load stuck at 1 in the capture assembly)
 have no better test yet. Weaknesses of the reset runs: the receive-reset
 sweep covers even core cycles in STS-48 and odd ones in STS-12, none in
@@ -307,11 +311,11 @@ SG13G2 kit is read from `$PDK_ROOT` and the flow's platform files from
 | `make checks` | clock-gating share, four-state reset and the unit tests of the counter, slot, B2 and receive FIFO gates, with their bad inputs |
 | `make test-latency` | receive FIFO read to transmit FIFO write at every bit offset |
 | `make test-gating-seeds` | every gating bench on seeds 1 to 3 (`RTL_LIST=build/eco2/src/files.txt` for the patched RTL) |
-| `make eco2-src`, `bench-eco2` | the RTL and testbench patched by `eco/` in `build/eco2/src`, and sign-off's bench checks of level pji_chip_eco2 on them |
+| `make eco2-src`, `bench-eco2` | the RTL and testbench patched by `eco/` in `build/eco2/src`, and sign-off's bench, coverage and mutants checks of level pji_chip_eco2 on them (`bench-eco2-ci` without the mutants) |
 | `make test-reset-base`, `test-reset` | the reset runs on release 1.2's RTL, where each fault must show, and on the patched RTL, where they must pass |
 | `make eco2` | the ECO on release 1.2's routed database: synthesis of the patched RTL, netlist edit, routing of the touched nets, timing, fillers and the GDS in `build/eco2` |
 | `make early`, `make equiv` | sign-off's early run on the placed DEF, and the equivalence proof against the RTL |
-| `make ci` | both levels' bench checks, the flow through placement and `make checks`, three targets at a time |
+| `make ci` | both levels' bench checks (mutants of pji_chip only), the flow through placement and `make checks`, three targets at a time |
 | `make final-checks` | the project's own checks on the final layout, with their bad inputs; a miss must stand in `signoff/pending` under its target |
 | `make power-report` | standard-cell power by unit, kind and clock net for the three workloads |
 | `make power-banks` | full-load flop power by register bank, with each bank's loads counted in an RTL run of the workload |
