@@ -222,7 +222,16 @@ checks: the mutants of level pji_chip_eco2 took 40 minutes (six jobs), so CI
 leaves them out until the runs are shorter, and they run only in `make
 bench-eco2` and the whole sign-off; two new mutant survivors at the patched level (lane 3's read_hold of
 slot 0 stuck at 0, rx_toh's capture_load stuck at 1 in the capture assembly)
-have no better test yet. Weaknesses of the reset runs: the receive-reset
+have no better test yet. A trial that moved the transmit frame 31 us against
+the receive frame made the reset_rx sweep fail on the patched RTL
+(`receive reset at H1 word 5: SLOT_TX[24] fill 17, 18 at its last H1 before
+the reset`); the committed runs pass only at the frame offset at which they
+start, and whether the bench's idea of the last H1 before the reset or the
+RTL is off by the cycle of the reset is not yet traced. A trial to shorten
+the runs found that each sweep point needs at least seven frames (re-acquire
+and a loaded fill), so the 18 points alone need about 16 ms of simulated
+time; shorter runs mean fewer points or a different sweep. Weaknesses of the
+reset runs: the receive-reset
 sweep covers even core cycles in STS-48 and odd ones in STS-12, none in
 STS-48 without groups; no run holds OOF without LOS, meets an overflow with a
 receive reset, or pulses a soft reset with rx_clk stopped; the aims at reads
