@@ -223,6 +223,66 @@ foreach net [dict values $touched] {
 }
 puts "eco2: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
-check_antennas -report_file $out/antenna.rpt
+
+proc route_markers {} {
+    detailed_route -output_drc $::out/route_drc.rpt -verbose 1
+    set handle [open $::out/route_drc.rpt]
+    set report [read $handle]
+    close $handle
+    return [regexp -all -line {^violation type:} $report]
+}
+
+# a net that the new routes make break the antenna rule gets a diode in a filler site next to the gate
+# Diodes go where fillers were, as the new cells do, so that no other cell moves; the router then takes up
+# only those nets again.
+proc antenna_pins {report} {
+    set found {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set current_net $net
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst pin]} {
+            set current_pin [list $inst $pin]
+        } elseif {[string match *VIOLATED* $line]} {
+            dict set found [list $current_net {*}$current_pin] 1
+        }
+    }
+    close $handle
+    return [dict keys $found]
+}
+
+set markers [route_markers]
+set diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas -report_file $out/antenna.rpt]
+    if {$antennas == 0 && $markers == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach violation [antenna_pins $out/antenna.rpt] {
+        lassign $violation net_name inst_name pin
+        set gate [$block findInst $inst_name]
+        set net [$block findNet $net_name]
+        if {$gate eq "NULL" || $net eq "NULL"} {
+            error "eco2: antenna report names $inst_name and $net_name, which the database lacks"
+        }
+        incr diodes
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco2_antenna_$diodes]
+        [$diode findITerm A] connect $net
+        dict set targets $diode [centre $gate]
+        place_new $diode
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_connect
+    global_route -end_incremental
+    set markers [route_markers]
+}
+set antennas [check_antennas -report_file $out/antenna.rpt]
+puts "eco2: $diodes antenna diodes, $markers router markers, $antennas antenna violations"
+if {$markers != 0 || $antennas != 0} {
+    error "eco2: the route of the edit is not clean"
+}
 write_db $out/route.odb

@@ -41,8 +41,10 @@ eco2-synth: $(ECO2)/synth/pji_chip.v
 
 # the netlist patch: rewires and copied gates that make the release's routed netlist equal to the resynthesis
 $(ECO2)/patch/inputs.sha: $(ECO2)/synth/pji_chip.v FORCE
-	$(call hash,$< $(ECO2_START)/pji_chip.v $(ECO2_START)/pji_chip.def scripts/eco2_patch.py,$(shell z3 --version))
+	$(call hash,$< $(ECO2_START)/pji_chip.v $(ECO2_START)/pji_chip.def $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+		scripts/eco2_patch.py,$(shell z3 --version))
 
+# a fixed hash seed fixes the order of sets, so that the patch is the same byte for byte in every run
 $(ECO2)/patch/patch.txt: $(ECO2)/patch/inputs.sha
 	PYTHONHASHSEED=0 python3 scripts/eco2_patch.py --liberty $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 		--routed $(ECO2_START)/pji_chip.v --placement $(ECO2_START)/pji_chip.def \

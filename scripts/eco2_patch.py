@@ -1,27 +1,24 @@
 #!/usr/bin/env python3
-"""Works out the functional ECO of release 1.3 as a patch of the routed netlist.
+"""Writes the functional ECO of release 1.3 as a patch of release 1.2's routed netlist, for the layout script.
 
-Every compare point (a register's next state, a clock gate's enable) of the resynthesized netlist is compared with
-the same point of the routed one, on random values of the registers, input ports and memory outputs, and by z3
-where the values agree but the logic differs. A point that changed takes the cone of the resynthesized netlist:
-each of its nets that the routed netlist already has, proved equal by z3, is reused, and only the gates without
-such a net are copied. The equivalence proof of the edited netlist still decides.
+A point that differs from the resynthesis is mended where a new function on some pins of one signal in its cone
+mends it: an existing net proved equal, a copy of resynthesized gates that reuses every net proved equal, or a
+few gates over such nets. Simulation on random and witness values only ranks the choices; z3 proves each round,
+and the edited netlist as a whole, before the patch is written.
 """
 import argparse
 import collections
 import heapq
 import itertools
 import multiprocessing
-import os
 import re
 import subprocess
 import sys
+import time
 
 import numpy
 
-WORDS = 128
-# a net must be 1 and 0 in this many patterns to be looked up by its values
-RARE = 16
+WORDS = 192
 CANDIDATES = 6
 
 parser = argparse.ArgumentParser()
@@ -31,7 +28,6 @@ parser.add_argument("--placement", required=True, help="DEF of the routed databa
 parser.add_argument("--resynthesized", required=True)
 parser.add_argument("--out", required=True, help="patch that the layout script applies")
 parser.add_argument("--report", required=True)
-parser.add_argument("--omit", action="append", default=[], help="leave the points that match this pattern unchanged")
 parser.add_argument("--seed", type=int, default=13)
 parser.add_argument("--threads", type=int, default=8)
 args = parser.parse_args()
@@ -548,6 +544,24 @@ class Solver:
             stack.pop()
         return self.names[(tag, net)]
 
+    # values of the leaves under which an expression holds, or None
+    def model(self, expression, keys):
+        symbols = [self.leaf(key) for key in keys if key[0] != "port" or key[1] not in HELD]
+        self.send(f"(push)(assert {expression})(check-sat)")
+        self.process.stdin.flush()
+        if self.process.stdout.readline().strip() != "sat" or not symbols:
+            self.send("(pop)")
+            return None
+        self.send(f"(get-value ({' '.join(symbols)}))(pop)")
+        self.process.stdin.flush()
+        text = ""
+        while True:
+            text += self.process.stdout.readline()
+            if text.count("(") == text.count(")") and text.strip():
+                break
+        return {self.symbols[symbol]: value == "true"
+                for symbol, value in re.findall(r"\((l\d+) (true|false)\)", text)}
+
     def holds(self, expression):
         self.queries += 1
         self.send(f"(push)(assert {expression})(check-sat)(pop)")
@@ -621,34 +635,6 @@ def read_placement(path):
     return places
 
 
-# input pins that may be swapped without changing a cell's function
-def swappable(master):
-    cell = library[master]
-    inputs = cell.inputs
-    tree = list(cell.outputs.values())[0]
-
-    def table(order):
-        rows = []
-        for row in range(1 << len(inputs)):
-            pins = {pin: ONES[:1] if row >> order.index(pin) & 1 else ZEROS[:1] for pin in inputs}
-            rows.append(int(evaluate(tree, pins)[0] & 1))
-        return rows
-
-    base = table(inputs)
-    groups = []
-    for pin in inputs:
-        for group in groups:
-            order = list(inputs)
-            first, second = order.index(group[0]), order.index(pin)
-            order[first], order[second] = order[second], order[first]
-            if table(order) == base:
-                group.append(pin)
-                break
-        else:
-            groups.append([pin])
-    return groups
-
-
 routed = Design(Netlist(args.routed))
 resynthesized = Design(Netlist(args.resynthesized))
 places = read_placement(args.placement)
@@ -692,7 +678,7 @@ def compare(old_design, names=None):
     return differing
 
 
-changed = [point for point in compare(routed) if not any(re.fullmatch(p, point[0]) for p in args.omit)]
+changed = compare(routed)
 for name in resynthesized.registers:
     if routed.clock_of(name)[:2] != resynthesized.clock_of(name)[:2]:
         fail(f"{name}: clock {routed.clock_of(name)} became {resynthesized.clock_of(name)}")
@@ -863,10 +849,6 @@ def fanout(design, pins):
     return nets
 
 
-def popcount(value):
-    return int(numpy.bitwise_count(value).sum())
-
-
 # a rectification: the pins of one signal that take a new function h, which fixes some failing points and
 # leaves every other point as it is
 class Candidate:
@@ -914,24 +896,30 @@ def point_reach(design, failing):
     return reach
 
 
-# where a flip of the signal changes a point, the new function must keep the signal's value unless the point
-# differs there, and should flip it where it does; a point improves where such a flip is allowed
+# the points that a new function at the pins fixes: on the patterns where a flip of the signal reaches a point, the
+# function must keep the signal's value where the point is right and flip it where the point differs
 def constrain(value, effects, delta):
+    fixed = []
     keep = ZEROS
     for point, flip in effects.items():
-        keep = keep | (flip & ~delta.get(point, ZEROS))
-    wanted = ZEROS
-    points = []
-    for point, flip in effects.items():
         difference = delta.get(point)
-        if difference is None:
+        if difference is not None and difference.any() and not (difference & ~flip).any():
+            fixed.append((point, flip, difference))
+        else:
+            keep = keep | flip
+    need_one = keep & value
+    need_zero = keep & ~value
+    points = []
+    for point, flip, difference in fixed:
+        required = value ^ difference
+        want_one = flip & required
+        want_zero = flip & ~required
+        if (want_one & need_zero).any() or (want_zero & need_one).any():
             continue
-        gained = flip & difference & ~keep
-        if gained.any():
-            wanted = wanted | gained
-            points.append(point)
-    points.sort(key=lambda point: -int(not (delta[point] & ~(effects[point] & ~keep)).any()))
-    return points, keep | wanted, (keep & value) | (wanted & ~value)
+        need_one = need_one | want_one
+        need_zero = need_zero | want_zero
+        points.append(point)
+    return points, need_one | need_zero, need_one
 
 
 # the pins of a signal that reach only failing points, and, where gates are shared with points that stay, the
@@ -1027,7 +1015,8 @@ def witness_chunk(chunk):
 
 def learn(models):
     for model in models:
-        slot = free_slots.pop(0) if free_slots else WORDS // 2 * 64 + random.integers(0, WORDS // 2 * 64)
+        slot = free_slots.pop(0) if free_slots else learned.pop(0)
+        learned.append(slot)
         word = slot // 64
         bit = numpy.uint64(1 << (slot % 64))
         for key, value in model.items():
@@ -1061,12 +1050,8 @@ class Index:
         self.row = {net: index for index, net in enumerate(self.nets)}
         self.matrix = numpy.stack([design.value(net) for net in self.nets])
         self.by_key = collections.defaultdict(list)
-        self.by_value = collections.defaultdict(list)
         for net in self.nets:
             self.by_key[design.key(net)].append(net)
-            value = design.value(net)
-            if RARE <= popcount(value) <= WORDS * 64 - RARE:
-                self.by_value[canonical(value)].append(net)
 
     # nets equal to the given values on the care patterns: (net, inverted)
     def search(self, ones, zeros, limit=200):
@@ -1084,10 +1069,6 @@ class Index:
                     break
             found += [(self.nets[row], inverted) for row in rows[:limit]]
         return found
-
-
-def canonical(value):
-    return (~value if value[0] & 1 else value).tobytes()
 
 
 def net_place(design, net):
@@ -1112,8 +1093,8 @@ def centre(names):
 
 
 new_places = {}
-new_index = Index(resynthesized)
 free_slots = []
+learned = []
 
 
 class Builder:
@@ -1261,10 +1242,14 @@ def choose(design, index, builder, candidate, exclude, anchor, refused_options):
                 if not other_inverted:
                     options.append((1 + builder.cost(net, exclude), 0, ("gate", master, signal_pin, other_pin,
                                                                         "new", net)))
+    if not options or min(options)[0] > 1:
+        synthesized = synthesize(design, index, builder, candidate, exclude)
+        if synthesized:
+            options.append(synthesized)
     options = sorted(option for option in options if option[2] not in refused_options)
     tried = 0
     for option in options:
-        if tried == 6:
+        if tried == 10:
             break
         tried += 1
         if check_option(design, candidate, option[2], exclude):
@@ -1319,6 +1304,10 @@ def table_tree(variables, rows):
         return None
     if low == high:
         return low
+    if (low, high) == (("const", 0), ("const", 1)):
+        return select
+    if (low, high) == (("const", 1), ("const", 0)):
+        return ("cell", "sg13g2_inv_1", {"A": select})
     if low == ("const", 0):
         return ("cell", "sg13g2_and2_1", {"A": select, "B": high})
     if high == ("const", 0):
@@ -1332,15 +1321,21 @@ def table_tree(variables, rows):
     return ("cell", "sg13g2_mux2_1", {"S": select, "A0": low, "A1": high})
 
 
+def freeze(tree):
+    if tree[0] != "cell":
+        return tree
+    return ("cell", tree[1], tuple(sorted((pin, freeze(child)) for pin, child in tree[2].items())))
+
+
 def tree_cells(tree):
     if tree[0] != "cell":
         return 0
-    return 1 + sum(tree_cells(child) for child in tree[2].values())
+    return 1 + sum(tree_cells(child) for _, child in tree[2])
 
 
 def tree_leaves(tree):
     if tree[0] == "cell":
-        return [leaf for child in tree[2].values() for leaf in tree_leaves(child)]
+        return [leaf for _, child in tree[2] for leaf in tree_leaves(child)]
     return [tree]
 
 
@@ -1372,11 +1367,11 @@ def synthesize(design, index, builder, candidate, exclude):
     ones = candidate.ones & care
     zeros = care & ~candidate.ones
     copies = set(copies_of(design, candidate.signal))
-    old_pool = [net for net in cone_signals(design, candidate.points) if net in index.row and net not in exclude
+    old_pool = [net for net in cone_signals(design, candidate.points[:6]) if net in index.row and net not in exclude
                 and net not in copies]
     new_pool = []
-    for point in candidate.points[:4]:
-        new_pool += new_cone(new_point_net(point), 1500)
+    for point in candidate.points[:3]:
+        new_pool += new_cone(new_point_net(point), 800)
     new_pool = [net for net in dict.fromkeys(new_pool) if net in new_index.row]
     pool = [("net", net) for net in old_pool] + [("new", net) for net in new_pool]
     if not pool:
@@ -1418,6 +1413,7 @@ def synthesize(design, index, builder, candidate, exclude):
     tree = table_tree(variables, rows)
     if tree is None or tree[0] != "cell":
         return None
+    tree = freeze(tree)
     cost = tree_cells(tree) + sum(builder.cost(net, exclude) for kind, net in tree_leaves(tree) if kind == "new")
     return (cost, 0, ("expr", tree))
 
@@ -1431,8 +1427,7 @@ def tree_function(design, tree):
     if kind == "const":
         return "true" if tree[1] else "false"
     _, master, pins = tree
-    return smt(list(library[master].outputs.values())[0], {pin: tree_function(design, child) for pin, child in
-                                                            pins.items()})
+    return smt(list(library[master].outputs.values())[0], {pin: tree_function(design, child) for pin, child in pins})
 
 
 def tree_build(design, builder, tree, edit, anchor, exclude, near):
@@ -1442,7 +1437,7 @@ def tree_build(design, builder, tree, edit, anchor, exclude, near):
     if kind == "new":
         return builder.build(tree[1], edit, anchor, exclude)
     _, master, pins = tree
-    inputs = {pin: tree_build(design, builder, child, edit, anchor, exclude, near) for pin, child in pins.items()}
+    inputs = {pin: tree_build(design, builder, child, edit, anchor, exclude, near) for pin, child in pins}
     return add_cell(edit, master, inputs, near, anchor)
 
 
@@ -1470,20 +1465,20 @@ def check_option(design, candidate, spec, reach):
     tag = ("check", checks[0])
     overrides = {pin: function for pin in candidate.pins}
     sample = candidate.points[:3] + candidate.points[3::max(1, len(candidate.points) // 3)][:2]
-    progress = False
     for point in sample:
         if point in overrides:
             patched = overrides[point]
         else:
             patched = solver.define_patched(design, point_net(design, point), reach, overrides, tag)
         target = solver.define(resynthesized, new_point_net(point))
-        before = solver.define(design, point_net(design, point))
-        if not solver.holds(f"(and (xor {patched} {target}) (not (xor {before} {target})))"):
+        if not solver.holds(f"(xor {patched} {target})"):
+            # the pattern that refutes the option sharpens the next round's values
+            if len(lessons) < 400:
+                keys = cone_leaves(design, point_net(design, point)) | cone_leaves(resynthesized, new_point_net(point))
+                model = solver.model(f"(xor {patched} {target})", keys)
+                if model:
+                    lessons.append(model)
             return False
-        if not progress and not solver.holds(f"(and (xor {before} {target}) (not (xor {patched} {target})))"):
-            progress = True
-    if not progress:
-        return False
     kept = [point for net in reach for point in design.point_of.get(net, ()) if point not in candidate.points]
     if candidate.region:
         kept = [point for point in kept if point in failing_set]
@@ -1597,6 +1592,7 @@ edits = []
 refused = set()
 lessons = []
 hopeless = set()
+started = time.time()
 for round_number in range(1, 60):
     if not failing:
         break
@@ -1615,7 +1611,7 @@ for round_number in range(1, 60):
     chosen = []
     tried = 0
     for candidate in found:
-        if tried >= 1000:
+        if tried >= 400:
             break
         if claimed & set(candidate.points) or candidate.signal in frozen:
             continue
@@ -1665,39 +1661,15 @@ for round_number in range(1, 60):
                     rebuilt.kind.get(name) in ("register", "clock_gate")}
         broken = [point for point in reached if point not in failing_set and point in all_points and
                   not same(rebuilt, point_net(rebuilt, point), new_point_net(point))]
-        worse = []
-        for point in sorted(reached & failing_set):
-            target = solver.define(resynthesized, new_point_net(point))
-            before = solver.define(design, point_net(design, point))
-            after = solver.define(rebuilt, point_net(rebuilt, point))
-            if not solver.holds(f"(and (xor {after} {target}) (not (xor {before} {target})))"):
-                worse.append(point)
-        progress = False
-        for point in edit.reason.points[:8]:
-            target = solver.define(resynthesized, new_point_net(point))
-            before = solver.define(design, point_net(design, point))
-            after = solver.define(rebuilt, point_net(rebuilt, point))
-            if not solver.holds(f"(and (xor {before} {target}) (not (xor {after} {target})))"):
-                progress = True
-                break
-        left = [] if progress else list(edit.reason.points[:1])
-        if broken or worse or left:
+        left = differing(rebuilt, edit.reason.points)
+        if broken or left:
             undone.append(edit)
             refused.add((edit.reason.signal, tuple(edit.reason.pins), edit.option[2]))
-            for point in (broken + worse + left)[:2]:
+            for point in (broken + left)[:2]:
                 old_net = point_net(rebuilt, point)
                 new_net = new_point_net(point)
                 keys = cone_leaves(rebuilt, old_net) | cone_leaves(resynthesized, new_net)
                 lessons.append(solver.witness(rebuilt, old_net, resynthesized, new_net, keys))
-    if "ECO2_DEBUG" in os.environ:
-        with open(os.environ["ECO2_DEBUG"], "a") as log:
-            for edit in applied:
-                groups = collections.Counter(re.sub(r"\[\d+\]", "[]", re.sub(r"\$.*", "", name)) for name, _ in
-                                             edit.reason.points)
-                log.write(f"{round_number} {'undone' if edit in undone else 'kept'} cells={len(edit.cells)} "
-                          f"signal={edit.reason.signal} pins={len(edit.reason.pins)} points={len(edit.reason.points)} "
-                          f"option={edit.option[0]} {edit.option[1] if edit.option[0] != 'gate' else edit.option[1:]} "
-                          f"{dict(groups)}\n")
     grew = True
     while grew:
         grew = False
@@ -1714,13 +1686,26 @@ for round_number in range(1, 60):
         learn(lessons)
         rebuilt.resimulate()
         resynthesized.resimulate()
-        new_index = Index(resynthesized)
         lessons = []
+        # a point that differs must differ in the values too
+        hidden = [point for point in failing if numpy.array_equal(rebuilt.value(point_net(rebuilt, point)),
+                                                                 resynthesized.value(new_point_net(point)))]
+        for point in hidden:
+            keys = cone_leaves(rebuilt, point_net(rebuilt, point)) | cone_leaves(resynthesized, new_point_net(point))
+            model = solver.witness(rebuilt, point_net(rebuilt, point), resynthesized, new_point_net(point), keys)
+            if model:
+                lessons.append(model)
+        if lessons:
+            learn(lessons)
+            rebuilt.resimulate()
+            resynthesized.resimulate()
+            lessons = []
+        new_index = Index(resynthesized)
     kept = [edit for edit in applied if edit not in undone]
     edits += kept
     design = rebuilt
     failing = differing(design, failing)
-    print(f"eco2_patch: round {round_number}: {len(kept)} edits kept, {len(undone)} undone, "
+    print(f"eco2_patch: round {round_number} ({time.time() - started:.0f} s): {len(kept)} edits kept, {len(undone)} undone, "
           f"{sum(len(edit.cells) for edit in kept)} cells, {len(failing)} points left", flush=True)
 if failing:
     fail(f"{len(failing)} points left after the last round")
