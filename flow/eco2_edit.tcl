@@ -1,6 +1,9 @@
 source flow/setup.tcl
 read_db $::env(FLOW_IN)/pji_chip.odb
 source flow/timing.tcl
+source $::env(FLOW_TIMING_AIM)
+set_propagated_clock [all_clocks]
+source flow/eco2_common.tcl
 set block [ord::get_db_block]
 set out $::env(FLOW_OUT)
 
@@ -24,30 +27,19 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# instances and nets by their names without escapes, fillers by row
+# instances and nets by their names without escapes
 set instances {}
-set fillers {}
 foreach inst [$block getInsts] {
-    dict set instances [string map {\\ {}} [$inst getName]] $inst
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        dict lappend fillers $y [list $x [[$inst getMaster] getWidth] $inst]
-    }
+    dict set instances [plain_name $inst] $inst
 }
 set nets {}
 foreach net [$block getNets] {
-    set name [string map {\\ {}} [$net getName]]
+    set name [plain_name $net]
     if {[dict exists $nets $name]} {
         error "eco2: two nets are called $name"
     }
     dict set nets $name $net
 }
-set row_orient {}
-foreach row [$block getRows] {
-    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc instance {name} {
     if {![dict exists $::instances $name]} {
@@ -67,20 +59,12 @@ proc touch {net} {
     dict set ::touched [$net getName] $net
 }
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# routing as the release, in one incremental session around the edit
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+route_settings
 global_route -start_incremental
 
 # netlist edit
 set touched {}
+set rerouted {}
 foreach name $patch_nets {
     if {[dict exists $nets $name]} {
         error "eco2: net $name exists already"
@@ -137,150 +121,173 @@ foreach net [dict values $touched] {
 }
 puts "eco2: [llength $new_cells] cells added, [llength $patch_removed] removed, [llength $patch_moves] pins moved"
 
-write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000
-    sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_fill_1 sg13g2_fill_2} $out/netlist.v
+# fillers out, so that the new cells and repair buffers can be placed next to their nets; the final stage
+# fills every gap again
+set fillers_removed 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fillers_removed
+    }
+}
+puts "eco2: $fillers_removed fillers removed"
 
-# placement of the new cells in filler sites next to their place in the patch
-# Each cell goes to the nearest run of fillers wide enough for it, and only the fillers under it are removed.
-proc place_new {inst} {
-    lassign [dict get $::targets $inst] tx ty
-    set width [[$inst getMaster] getWidth]
-    set best ""
-    set best_cost inf
-    dict for {y row} $::fillers {
-        if {abs($y + $::row_height / 2 - $ty) > 60000} {
+# places of the new cells
+# Each new cell goes to the weighted mean of the cells on its nets, a net of n pins weighing 1/(n-1), in
+# sweeps that use each new place at once. Nets of more than 32 pins are left out, since their mean lies far
+# from any one load.
+set neighbours {}
+foreach inst $new_cells {
+    set list {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        set run {}
-        foreach filler [lsort -integer -index 0 $row] {
-            lassign $filler x w
-            if {[llength $run] > 0 && $x != [lindex $run end 0] + [lindex $run end 1]} {
-                set run {}
-            }
-            lappend run $filler
-            set start [lindex $run 0 0]
-            set end [expr {$x + $w}]
-            if {$end - $start < $width} {
-                continue
-            }
-            set at [expr {max($start, min($end - $width, $tx - $width / 2))}]
-            set at [expr {$start + (($at - $start) / $::site_width) * $::site_width}]
-            set cost [expr {abs($at + $width / 2 - $tx) + abs($y + $::row_height / 2 - $ty)}]
-            if {$cost < $best_cost} {
-                set best [list $at $y]
-                set best_cost $cost
-            }
+        set others [lmap other [$net getITerms] {
+            expr {[$other getInst] eq $inst ? [continue] : [$other getInst]}
+        }]
+        if {[llength $others] == 0 || [llength $others] > 31} {
+            continue
+        }
+        set weight [expr {1.0 / [llength $others]}]
+        foreach other $others {
+            lappend list $other $weight
         }
     }
-    if {$best eq ""} {
-        error "eco2: no filler run for [$inst getName]"
+    dict set neighbours $inst $list
+}
+set places {}
+foreach inst [$block getInsts] {
+    if {![dict exists $targets $inst]} {
+        dict set places $inst [centre $inst]
     }
-    lassign $best at y
-    set kept {}
-    foreach filler [dict get $::fillers $y] {
-        lassign $filler x w filler_inst
-        if {$x + $w > $at && $x < $at + $width} {
-            odb::dbInst_destroy $filler_inst
-            incr ::fillers_removed
-        } else {
-            lappend kept $filler
+}
+dict for {inst place} $targets {
+    dict set places $inst $place
+}
+for {set sweep 0} {$sweep < 30} {incr sweep} {
+    foreach inst $new_cells {
+        set sum_x 0.0
+        set sum_y 0.0
+        set sum 0.0
+        foreach {other weight} [dict get $neighbours $inst] {
+            lassign [dict get $places $other] x y
+            set sum_x [expr {$sum_x + $weight * $x}]
+            set sum_y [expr {$sum_y + $weight * $y}]
+            set sum [expr {$sum + $weight}]
+        }
+        if {$sum > 0} {
+            dict set places $inst [list [expr {round($sum_x / $sum)}] [expr {round($sum_y / $sum)}]]
         }
     }
-    dict set ::fillers $y $kept
-    $inst setOrient [dict get $::row_orient $y]
-    $inst setLocation $at $y
+}
+foreach inst $new_cells {
+    lassign [dict get $places $inst] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
-
-set fillers_removed 0
-foreach inst $new_cells {
-    place_new $inst
-}
 global_connect
+legalize $new_cells
 
-# only the new cells may move in legalization
+# timing of the edit, on estimated wires
+# Start cells and every net away from the edit are held, so that repair only sizes the new cells and buffers
+# the edit's nets.
+estimate_parasitics -placement
+report_worst_slack -max
+set edit_net_set {}
+foreach net [dict values [edit_nets]] {
+    dict set edit_net_set $net 1
+}
+set held {}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $targets $inst]} {
+    if {[dict exists $targets $inst]} {
+        continue
+    }
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-detailed_placement
+foreach net [$block getNets] {
+    if {![dict exists $edit_net_set $net] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+
+# Repair can take out or rebuild new cells, so they are found again by name afterwards.
+set new_names [lmap inst $new_cells {$inst getName}]
+set masters {}
+foreach inst $new_cells {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_design
+repair_timing -setup -setup_margin 0.25
+foreach object $held {
+    $object setDoNotTouch 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement
-puts "eco2: $fillers_removed fillers removed"
+
+# the repair's buffers and rebuilt gates take the ECO's prefix
+set new_cells {}
+foreach name $new_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend new_cells $inst
+    }
+}
+set repair_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        $inst rename eco2_timing_[llength $repair_cells]
+        lappend repair_cells $inst
+    }
+}
+set resized [llength [lmap inst $new_cells {
+    expr {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]] ? 1 : [continue]}
+}]]
+puts "eco2: repair added [llength $repair_cells] cells, took out [expr {[llength $new_names] - [llength $new_cells]}] new cells and resized $resized"
+global_connect
+legalize [concat $new_cells $repair_cells]
+estimate_parasitics -placement
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/placed_setup.rpt
+
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000
+    sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_fill_1 sg13g2_fill_2} $out/netlist.v
 write_db $out/edit.odb
 
-# routes of the nets whose pins changed, the rest kept
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# routes of the nets whose pins changed or moved, the rest kept
+foreach net [dict values [edit_nets]] {
+    dict set rerouted [$net getName] 1
+}
+foreach name [dict keys $touched] {
+    dict set rerouted $name 1
+}
+foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        dict unset rerouted $name
+    } else {
+        destroy_wire $net
     }
 }
-puts "eco2: [dict size $touched] nets rerouted"
-global_route -end_incremental
+puts "eco2: [dict size $rerouted] nets rerouted"
 
-proc route_markers {} {
-    detailed_route -output_drc $::out/route_drc.rpt -verbose 1
-    set handle [open $::out/route_drc.rpt]
-    set report [read $handle]
-    close $handle
-    return [regexp -all -line {^violation type:} $report]
-}
-
-# a net that the new routes make break the antenna rule gets a diode in a filler site next to the gate
-# Diodes go where fillers were, as the new cells do, so that no other cell moves; the router then takes up
-# only those nets again.
-proc antenna_pins {report} {
-    set found {}
-    set handle [open $report]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^Net: (\S+)} $line -> net]} {
-            set current_net $net
-        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst pin]} {
-            set current_pin [list $inst $pin]
-        } elseif {[string match *VIOLATED* $line]} {
-            dict set found [list $current_net {*}$current_pin] 1
-        }
-    }
-    close $handle
-    return [dict keys $found]
-}
-
-set markers [route_markers]
-set diodes 0
-for {set round 1} {$round <= 3} {incr round} {
-    set antennas [check_antennas -report_file $out/antenna.rpt]
-    if {$antennas == 0 && $markers == 0} {
-        break
-    }
-    global_route -start_incremental
-    foreach violation [antenna_pins $out/antenna.rpt] {
-        lassign $violation net_name inst_name pin
-        set gate [$block findInst $inst_name]
-        set net [$block findNet $net_name]
-        if {$gate eq "NULL" || $net eq "NULL"} {
-            error "eco2: antenna report names $inst_name and $net_name, which the database lacks"
-        }
-        incr diodes
-        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco2_antenna_$diodes]
-        [$diode findITerm A] connect $net
-        dict set targets $diode [centre $gate]
-        place_new $diode
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_connect
-    global_route -end_incremental
-    set markers [route_markers]
-}
-set antennas [check_antennas -report_file $out/antenna.rpt]
+lassign [route_and_mend route] diodes markers antennas
 puts "eco2: $diodes antenna diodes, $markers router markers, $antennas antenna violations"
 if {$markers != 0 || $antennas != 0} {
     error "eco2: the route of the edit is not clean"

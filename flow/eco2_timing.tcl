@@ -5,6 +5,7 @@ if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
 }
 source flow/timing.tcl
 source flow/pads.tcl
+source flow/eco2_common.tcl
 set_propagated_clock [all_clocks]
 set rules $platform/rcx_patterns.rules
 set block [ord::get_db_block]
@@ -20,54 +21,6 @@ proc extract {} {
     write_spef $spef
     read_spef $spef
     file delete $spef
-}
-
-proc plain_name {object} {
-    return [string map {\\ {}} [$object getName]]
-}
-
-# the nets of the edit: every net on a pin of a cell of the edit, by driver and load pin names
-proc edit_nets {} {
-    set nets {}
-    foreach inst [$::block getInsts] {
-        if {![string match eco2_* [$inst getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                dict set nets "[plain_name [$other getInst]]/[[$other getMTerm] getName]" $net
-            }
-        }
-    }
-    return $nets
-}
-
-# slew, capacitance and fanout violators: {pin kind ...}; a line that names a violation and can't be read
-# stops the run
-proc limit_violators {file} {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-    set violators {}
-    set kind ""
-    set handle [open $file]
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^max (slew|capacitance|fanout)$} $line -> kind]} {
-            continue
-        }
-        if {![string match *VIOLATED* $line]} {
-            continue
-        }
-        if {$kind eq "" || ![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-            close $handle
-            error "eco2: unread line in $file: $line"
-        }
-        lappend violators $pin $kind
-    }
-    close $handle
-    return $violators
 }
 
 extract
@@ -93,86 +46,12 @@ if {$repair ne ""} {
     }
     puts "eco2-repair: [dict size $broken] of [llength [lsort -unique [dict values $nets]]] nets of the edit break a limit"
 
-    # filler runs by row
-    set fillers {}
-    foreach inst [$block getInsts] {
-        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-            lassign [$inst getLocation] x y
-            dict lappend fillers $y [list $x [[$inst getMaster] getWidth] $inst]
-        }
-    }
-    set row_orient {}
-    foreach row [$block getRows] {
-        dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-    }
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-    proc centre {inst} {
-        set box [$inst getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-
-    # the nearest run of fillers within 40 um of rows, with only the fillers under the cell removed
-    proc place_in_fillers {inst tx ty} {
-        set width [[$inst getMaster] getWidth]
-        set best ""
-        set best_cost inf
-        dict for {y row} $::fillers {
-            if {abs($y + $::row_height / 2 - $ty) > 40 * [$::block getDbUnitsPerMicron]} {
-                continue
-            }
-            set run {}
-            foreach filler [lsort -integer -index 0 $row] {
-                lassign $filler x w
-                if {[llength $run] > 0 && $x != [lindex $run end 0] + [lindex $run end 1]} {
-                    set run {}
-                }
-                lappend run $filler
-                set start [lindex $run 0 0]
-                set end [expr {$x + $w}]
-                if {$end - $start < $width} {
-                    continue
-                }
-                set at [expr {max($start, min($end - $width, $tx - $width / 2))}]
-                set at [expr {$start + (($at - $start) / $::site_width) * $::site_width}]
-                set cost [expr {abs($at + $width / 2 - $tx) + abs($y + $::row_height / 2 - $ty)}]
-                if {$cost < $best_cost} {
-                    set best [list $at $y]
-                    set best_cost $cost
-                }
-            }
-        }
-        if {$best eq ""} {
-            error "eco2: no filler run for [$inst getName]"
-        }
-        lassign $best at y
-        set kept {}
-        foreach filler [dict get $::fillers $y] {
-            lassign $filler x w filler_inst
-            if {$x + $w > $at && $x < $at + $width} {
-                odb::dbInst_destroy $filler_inst
-                incr ::fillers_removed
-            } else {
-                lappend kept $filler
-            }
-        }
-        dict set ::fillers $y $kept
-        $inst setOrient [dict get $::row_orient $y]
-        $inst setLocation $at $y
-        $inst setPlacementStatus PLACED
-    }
-
-    # routing as the release, in one incremental session around the repair
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+    route_settings
     global_route -start_incremental
 
     set buffer [[ord::get_db] findMaster sg13g2_buf_2]
-    set fillers_removed 0
     set rerouted {}
+    set added {}
     set count 0
     dict for {name net} $broken {
         set driver ""
@@ -209,26 +88,26 @@ if {$repair ne ""} {
             $iterm disconnect
             $iterm connect $branch
         }
-        place_in_fillers $inst $dx $dy
+        $inst setLocation {*}[[$driver getInst] getLocation]
+        $inst setPlacementStatus PLACED
+        lappend added $inst
         puts "eco2-repair: $name keeps $kept loads, [$inst getName] at\
             [lmap value [$inst getLocation] {expr {$value / 1000.0}}] drives [llength $moved]"
         lappend rerouted $net $branch
         incr count
     }
-    global_connect
-    check_placement
-    foreach net $rerouted {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    puts "eco2-repair: $count buffers added, [llength $rerouted] nets rerouted"
+    if {$count > 0} {
+        global_connect
+        legalize $added
+        foreach net $rerouted {
+            destroy_wire $net
         }
-    }
-    puts "eco2-repair: $count buffers added, $fillers_removed fillers removed, [llength $rerouted] nets rerouted"
-    global_route -end_incremental
-    detailed_route -output_drc $out/repair_drc.rpt -verbose 1
-    check_antennas -report_file $out/repair_antenna.rpt
-    if {[file size $out/repair_drc.rpt] > 0} {
-        error "eco2: the router left violations in $out/repair_drc.rpt"
+        lassign [route_and_mend repair] diodes markers antennas
+        puts "eco2-repair: $diodes antenna diodes, $markers router markers, $antennas antenna violations"
+        if {$markers != 0 || $antennas != 0} {
+            error "eco2: the route of the repair is not clean"
+        }
     }
 
     # the repair must leave the edit's nets, its own among them, within every limit
@@ -256,7 +135,7 @@ foreach {check delay} {setup max hold min} {
 puts "eco2-timing $::env(FLOW_MODE) $corners [join $figures { }]"
 
 # paths through the cells of the edit
-set edit_cells [get_cells -quiet eco2_*]
+set edit_cells [get_cells -quiet *eco2_*]
 if {[llength $edit_cells] > 0} {
     set edit_pins [get_pins -of_objects $edit_cells]
     foreach {check delay} {setup max hold min} {

@@ -4,7 +4,7 @@ ECO2_START := $(BUILD)/final
 ECO2_SIGNOFF := signoff/pji_chip_eco2.toml
 ECO2_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch)
 
-.PHONY: eco2 eco2-src eco2-synth eco2-patch eco2-edit eco2-layout eco2-equiv eco2-equiv-cases eco2-gds bench-eco2 bench-eco2-ci eco2-signoff-src eco2-signoff-layout eco2-cases
+.PHONY: eco2 eco2-frozen eco2-src eco2-synth eco2-patch eco2-edit eco2-layout eco2-equiv eco2-equiv-cases eco2-gds bench-eco2 bench-eco2-ci eco2-signoff-src eco2-signoff-layout eco2-cases
 
 # patched copy of rtl/ and tb/, its file list and design.json
 $(ECO2)/src/inputs.sha: FORCE
@@ -55,8 +55,18 @@ $(ECO2)/patch/patch.txt: $(ECO2)/patch/inputs.sha
 
 eco2-patch: $(ECO2)/patch/patch.txt
 
+# the frozen table's except list against the cells that the patch removes, and a list with one name left
+# out, which must fail
+eco2-frozen: $(ECO2)/patch/patch.txt
+	python3 scripts/eco2_frozen.py --patch $< --toml $(ECO2_SIGNOFF) --check
+	@mkdir -p $(ECO2)/cases
+	sed -e '/^except = \[/{n;s/"[^"]*", //}' $(ECO2_SIGNOFF) > $(ECO2)/cases/frozen.toml
+	@if python3 scripts/eco2_frozen.py --patch $< --toml $(ECO2)/cases/frozen.toml --check; then \
+		echo "FAIL: the check passes on a list with a name left out"; exit 1; fi
+	@echo "pass: the check fails on a list with a name left out"
+
 # netlist edit, placement in filler sites and routing of the touched nets on a copy of the release database
-ECO2_EDIT_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/eco2_edit.tcl
+ECO2_EDIT_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/eco2_common.tcl flow/eco2_edit.tcl tools/timing_aim.tcl
 
 $(ECO2)/edit/inputs.sha: $(ECO2_START)/pji_chip.odb $(ECO2)/patch/patch.txt FORCE
 	$(call hash,$< $(ECO2)/patch/patch.txt $(ECO2_EDIT_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
@@ -88,7 +98,7 @@ eco2-equiv-cases: $(ECO2)/edit/route.odb
 
 # timing of the edited layout as sign-off reads it, one session for each mode and corner with one corner loaded,
 # and the start's alike for the comparison
-ECO2_TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/pads.tcl flow/clock_skew.tcl flow/eco2_timing.tcl \
+ECO2_TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/pads.tcl flow/clock_skew.tcl flow/eco2_common.tcl flow/eco2_timing.tcl \
 	tools/plain_timing.tcl
 
 # $(call eco2_timing,DATABASE,OUT_DIR)
@@ -201,7 +211,7 @@ $(ECO2)/final/pji_chip.gds: $(ECO2)/gds/inputs.sha
 
 eco2-gds: $(ECO2)/final/pji_chip.gds
 
-eco2: eco2-src eco2-synth eco2-edit eco2-equiv eco2-timing eco2-final eco2-gds
+eco2: eco2-src eco2-synth eco2-frozen eco2-edit eco2-equiv eco2-timing eco2-final eco2-gds
 
 bench-eco2: eco2-src
 	signoff run $(ECO2_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench_eco2 -j $(THREADS)
