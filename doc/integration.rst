@@ -12,9 +12,10 @@ given in the specification, and the pins and registers in the interface
 document.
 
 Figures below that come from a layout name their run. They were measured on
-the layout of release 1.2 in the release run rel5 (README, targets and
-results). Release 1.2 keeps the pads, pins, floorplan and macro placement of
-1.0 and 1.1, and its rebuilt clock trees change the port timing below.
+the ECO's layout of release 1.3, as the recording run rec5 signed it off, and
+the release run rebuilds it (README, targets and results). The ECO keeps
+every pad, pin, start cell and clock tree cell of release 1.2 in place, and
+its changed logic moves the port timing by 0.02 ns at most.
 
 Die and bond pads
 -----------------
@@ -278,8 +279,8 @@ edge.
 
 Figures at the pins, read from the models' tables at 0.5 ns input and clock
 transition and 10 pF of board load on each output. The models give minimum
-periods of core_clk 9.10 ns, rx_clk 5.94 ns, tx_ref_clk 6.53 ns at the slow
-corner and core_clk 6.01 ns, rx_clk 2.55 ns, tx_ref_clk 2.67 ns at the fast
+periods of core_clk 8.24 ns, rx_clk 5.94 ns, tx_ref_clk 6.53 ns at the slow
+corner and core_clk 3.33 ns, rx_clk 2.55 ns, tx_ref_clk 2.67 ns at the fast
 corner.
 
 =============  ======  =====================  ========  ========
@@ -295,8 +296,8 @@ tx_data[31:0]  fast    delay from tx_ref_clk  2.33      2.81
 tx_data[31:0]  fast    change after tx_clk    0.09      0.75
 tx_clk         slow    delay from tx_ref_clk  4.83      5.37
 tx_clk         fast    delay from tx_ref_clk  2.06      2.24
-spi_miso       slow    delay from core_clk    9.04      9.26
-spi_miso       fast    delay from core_clk    3.73      4.07
+spi_miso       slow    delay from core_clk    9.06      9.28
+spi_miso       fast    delay from core_clk    3.74      4.08
 =============  ======  =====================  ========  ========
 
 .. end generated port timing table
@@ -424,12 +425,12 @@ its setup uncertainty and its derates.
 ==========  ========  ======  =======  ======
 clock       period    slow    typical  fast
 ==========  ========  ======  =======  ======
-core_clk    8.695 ns  8.16    4.95     3.32
+core_clk    8.695 ns  8.24    4.95     3.33
 rx_clk      12.86 ns  5.94    3.78     2.55
 tx_ref_clk  12.86 ns  6.53    4.05     2.67
 ==========  ========  ======  =======  ======
 
-The model writer gives core_clk 9.10, 7.24 and 6.01 ns, because it takes the
+The model writer gives core_clk 9.12, 7.25 and 6.02 ns, because it takes the
 period at the largest clock transition of its tables, the input pad's limit
 of 2.33 ns. With so slow an edge the core_clk pad delays the falling edge
 1.36 ns more than with a 0.5 ns edge at the slow corner, and the rising edge

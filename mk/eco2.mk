@@ -219,3 +219,10 @@ bench-eco2: eco2-src
 # CI leaves the mutants out: with the reset runs at their present length they take about 40 minutes
 bench-eco2-ci: eco2-src
 	signoff run $(ECO2_SIGNOFF) --only lock,design,bench,coverage --out build/signoff/bench_eco2 -j $(THREADS)
+
+# the cells of the patch (red) and of its repair (yellow) over the die, macros and pads
+.PHONY: image-eco2
+image-eco2: $(ECO2)/final/pji_chip.def scripts/eco2_picture.py
+	python3 scripts/eco2_picture.py --def $< --lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+		$(KIT)/sg13g2_sram/lef/*.lef --out $(ECO2)/final/eco2_cells.svg
+	convert $(ECO2)/final/eco2_cells.svg -colors 16 -strip PNG8:runs/pji_chip_eco2.png

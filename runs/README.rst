@@ -58,6 +58,10 @@ rec4                  global route  -0.42   -4.56   +0.01     0 (2)     n/a   n/
 rec4                  ECO           -0.23   -2.02   +0.03     0         0     n/a
 rec4                  final         -0.04   -0.04   +0.22     0         0     2,499,030 (1)
 eco2 trial (6)        ECO final     +0.63   0       +0.09     n/a       0     n/a
+eco2 no repair (7)    ECO timing    -2.02   -15.39  +0.09     n/a       0     n/a
+rec5 (9636fb2) (7)    ECO timing    +0.63   0       +0.09     n/a       0     n/a
+rec5                  ECO final     -2.22   -115.7  +0.23     n/a       0     n/a
+eco2 p2 (8)           ECO final     -1.68   n/a     +0.23     n/a       0     n/a
 ====================  ============  ======  ======  ========  ========  ====  =============
 
 (1) Design area with the macros, as ``report_design_area`` gives it (58% to
@@ -80,6 +84,15 @@ adjusted capacity (by 1,466 tracks) all have free tracks.
 version of the RTL patch and a hand-written edit of 153 cells: plain timing
 on its own extraction, setup at the slow corner and hold at the fast one in
 function, one corner at a time (``eco2.rst``).
+
+(7) The ECO of the final patch on rec4's database (``eco2.rst``): the edit
+placed without repair, and the edit of 9636fb2 with the repair of its own
+timing, which the recording run rec5 signed off. The ECO timing rows are
+plain timing on the stage's own extraction, one corner at a time; the final
+stage reads slow-corner setup and hold under the flow's sign-off aim, whose
+margins give the negative figures there, while sign-off's slack passes.
+(8) The same edit repaired with a setup margin of 0.1 ns, built for power
+only (``eco2.rst``, power against release 1.2).
 
 Up to rel4, the final stage's figures were read at the slow corner alone on
 plain tables and, as its log shows (STA-9772 after the extraction), before
@@ -108,17 +121,19 @@ Records:
 - ``power_recovery.rst``: the power diagnosis of 1.1's layout by register
   bank, the gates of release 1.2, the layouts built for it and their power.
 - ``eco2.rst``: the reset faults of release 1.2, their failing runs, the
-  ECO's RTL patch and netlist edit, and its first trial on 1.2's database.
-- ``eco2_plan.rst``: the planned netlist edit of the first trial, with the
+  ECO's RTL patch and netlist edit, its first trial, the ECO's layout, its
+  power against release 1.2 and its sign-off.
+- ``eco2_plan.rst``: the netlist edit and its placement and repair, with the
   counts that bound the ECO level's goals.
 
 ``signoff.csv`` is written by ``signoff run signoff/pji_chip.toml --record``.
 Its rows come from the recording run rec4 on the layout of release 1.2
 (``signoff_runs.rst``), which renewed the figures of the eight checks that
 give them (bench, size, placement, constrained, exceptions, slack, power and
-routing) and replaced rec2's. Its ``record`` check holds later runs to these
-figures within 2%. The pji_chip_eco1 rows of rec3 stay at b036980 with that
-level.
+routing) and replaced rec2's. The pji_chip_eco2 rows come from the whole
+recording run rec5 of that level on the ECO's layout of 9636fb2. The
+``record`` check holds later runs to these figures within 2%. The
+pji_chip_eco1 rows of rec3 stay at b036980 with that level.
 
 ``pji_chip_placed.png`` and ``pji_chip_placed_paths.rpt`` are written by
 ``make image`` from the current placement, and ``pji_chip_routed.png`` by

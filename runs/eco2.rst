@@ -99,10 +99,14 @@ all 15,463 compare points equal after the edit:
 
 ::
 
-    eco2_patch: 3218 cells added, 1677 removed, 1117 pins moved, all 15463 points equal
-    rounds: 9, edits: 842, z3 queries: 72327 (0 undecided)
+    eco2_patch: round 11 (703 s): 2 edits kept, 0 undone, 0 cells, 0 points left
+    eco2_patch: 2375 cells added, 878 removed, 1054 pins moved, all 15463 points equal
+    rounds: 12, edits: 630, z3 queries: 55295 (0 undecided)
 
-The edit is large for the change, mostly because of the B3 check's form above.
+The edit is large for the change. The generator takes 2,272 of the new cells,
+because its patched load conditions act together in every slot's selects and
+1.2's netlist holds no net per lane that one rewire could mend
+(``runs/eco2_plan.rst``).
 
 A first trial
 -------------
@@ -136,10 +140,148 @@ differed from those of their nets, which the first edit script had made
 equal; the goal on rerouted nets failed, 628 against a planned 377, since the
 router also rewires 215 nets whose pins did not change.
 
-Not run yet
------------
+The ECO's layout
+----------------
 
-At this commit the revised edit has not been placed and routed, its
-equivalence proof and the sign-off of level pji_chip_eco2 on an ECO layout
-have not run, and neither has the ECO's recording run. The goal on rerouted
-nets must count the nets that the router rewires beside the touched ones.
+The revised edit was first placed as the trial was, in filler sites next to
+the patch's places with no repair, and missed setup by 2.02 ns at the slow
+corner (TNS -15.4 ns): lane 0's restart reached slot 11's phase register
+through a chain of new single-drive gates that wandered 200 um up and down
+the lane, with stages of 0.5 to 0.7 ns. The edit stage now takes every filler
+out, places each new cell at the weighted mean of the cells on its nets,
+legalizes with every start cell locked, and repairs the edit's timing on
+estimated wires with every start cell and every net away from the edit held
+(``runs/eco2_plan.rst``). Repair added 889 cells, took out 186 new cells and
+resized 199; the router rewired 5,175 nets with no marker and no antenna
+violation, and the timing stage found no limit broken on the edit's nets.
+
+Timing on the flow's extraction, one session for each mode and corner
+(``make eco2-timing``):
+
+=============  =============  =============  =============  =============  ==============
+run            setup start    setup ECO      hold start     hold ECO       limit violators
+=============  =============  =============  =============  =============  ==============
+func slow      0.627          0.627          0.271          0.277          136 / 136
+func fast      2.680          2.675          0.088          0.091          68 / 68
+shift slow     2.072          2.042          0.271          0.277          136 / 136
+shift fast     5.238          5.224          0.088          0.091          68 / 68
+=============  =============  =============  =============  =============  ==============
+
+Paths through the 3,078 cells of the edit keep 1.126 ns of setup slack at the
+slow corner and 0.236 ns of hold at the fast one. The limit violators are
+those of the start, all on pads and ports that drive the board's load. The
+core_clk register skew is 0.347 ns (0.345 ns at the start).
+
+==============================  ==============  ==============
+figure                          release 1.2     ECO
+==============================  ==============  ==============
+standard cells, no fillers      103,965         106,165
+full load, standard cells       88.861 mW       89.476 mW
+idle                            10.981 mW       10.989 mW
+STS-12                          34.527 mW       34.800 mW
+idle / STS-12 share of full     12.4% / 38.9%   12.3% / 38.9%
+core_clk register skew          0.344 ns        0.346 ns
+clock gating share              96.23%          96.23%
+==============================  ==============  ==============
+
+Power from ``make check-power`` on the ECO's netlist and extraction, at the
+typical corner over the same 250 us windows; release 1.2's figures are those
+of its own check.
+
+Power against release 1.2
+-------------------------
+
+The ECO holds full load under 91.0 mW and both shares under their limits,
+but idle and STS-12 are above release 1.2's figures, which the ECO must not
+exceed. Instance by instance against 1.2's report, STS-12 rises by
+0.273 mW: 0.139 mW in the repair's buffers, 0.051 mW in the patch's cells,
+0.054 mW in unchanged logic, which now drives the new cells' inputs, and
+0.028 mW in the clock tree, whose trunk wires the router moved beside the
+edit (clknet_18_0_0 of core_clk has other wires than in 1.2, for example).
+Idle rises by 0.008 mW, 0.007 mW of it in the clock tree. The gates that the
+edit removed took 0.002 mW.
+
+Three layouts were measured:
+
+==========================================  =========  =========  =========
+layout                                      full (mW)  idle (mW)  STS-12
+==========================================  =========  =========  =========
+repair with a setup margin of 0.25 ns       89.476     10.989     34.800
+repair with a margin of 0.1 ns              89.475     10.989     34.798
+the first, then power recovery of the       89.445     10.988     34.787
+edit's cells on extracted wires (490
+cells made smaller)
+==========================================  =========  =========  =========
+
+The second asked for power recovery too, which did nothing because the
+estimated wires put a port path of the start below zero. None can meet 1.2's
+figures: with no repair buffer at all and the clock wires as in 1.2, the
+patch's cells and the loads they add would still leave STS-12 0.1 mW above
+34.53 mW. Only a recovery in unchanged logic could pay for the edit, which the
+ECO's rule (repair only what the edit broke) leaves out. The release goes on
+from the first layout, the one signed off below; the third saves 0.013 mW
+and was measured for power only. The miss is a row of ``signoff/pending``.
+
+Sign-off
+--------
+
+The recording run rec5 was ``signoff run signoff/pji_chip_eco2.toml --record
+-j 10`` on the ECO's layout of 9636fb2 (the working build, whose final DEF
+of 1.2 had the sha256 above), and wrote the pji_chip_eco2 rows of
+``runs/signoff.csv``. It ended with SIGNOFF PASS after 108 minutes:
+
+::
+
+    PASS  frozen       11 of 11 items passed, 734 s
+            note: placement: frozen.except allows 878 changes
+    PASS  slack        39 of 39 items passed, 633 s
+    PASS  mutants      2 of 2 items passed, 4068 s
+    PASS  lvs          26 of 26 items passed, 6458 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS pji_chip_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+=============================  ===============  ===============
+figure (sign-off)              rel5 (1.2)       rec5 (ECO)
+=============================  ===============  ===============
+setup, func slow (ns)          +0.551           +0.454
+setup, shift slow (ns)         +1.897           +1.856
+hold, fast (ns)                +0.090           +0.094
+whole-chip power (mW)          173.49           174.04
+signal wire (m)                6.82             7.12
+IR drop on VDD                 0.30%            0.30%
+bench, line rate               8 runs, 2,488.4  12 runs, 2,488.4
+mutants caught                 26/30, 18/20     26/30, 16/20
+lines, branches covered        98.3%, 96.7%     98.4%, 96.8%
+=============================  ===============  ===============
+
+The edit's goals hold at their measured values (cells added 3,078, removed
+878, none resized or moved, 9,158 nets rerouted), and the frozen check keeps
+ports, pins, pin order, outline, every start cell's place, the clock tree
+and the supply layers. The own checks on the ECO's layout passed but for
+the power figures above, as far as they were run in the same build
+(``make`` of each target with the ECO's layout): core_clk register skew
+0.346 ns, 96.23% of the flip-flops behind a gate, 97 clock gates on a tree,
+eight scan chains shifted from a random start, BIST on all eight macros,
+four-state reset with a random and an all-zero receive bus, TopMetal2
+spacing and the power report. The floorplan check, the probes, the latency
+and the reset and gating-seed runs were left to the release run. The hand-off views were built from the ECO's
+layout and read back (``make handoff``), with the port timing table of the
+integration notes written again from its models: spi_miso 0.02 ns later,
+the slow core_clk minimum period 8.24 ns (8.16 ns on 1.2's layout).
+
+What failed or went unchecked
+-----------------------------
+
+- Idle and STS-12 power are above release 1.2's figures (above), a row of
+  ``signoff/pending``.
+- Sign-off's setup slack fell from 0.551 to 0.454 ns at the slow corner, and
+  the final stage's report under the flow's sign-off aim reads -2.22 ns on a
+  path from lane 3's lead register through the repair's gates into slot 9's
+  pointer. The aim's margins, not sign-off, give that figure, but the
+  repair's single-drive gates on long nets are the weakest part of the edit.
+- The reset runs of the patched testbench pass at the frame offset of the
+  committed runs; at a 31 us offset the reset_rx sweep fails, which points at
+  the bench's choice of the read before the reset (README, open items).
+- The ECO level's mutants leave lane 3's read_hold of slot 0 stuck at 0 and
+  rx_toh's capture_load stuck at 1 alive (README, open items).
+- The two later power layouts were measured for power only, not signed off.

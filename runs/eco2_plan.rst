@@ -10,18 +10,18 @@ patched RTL's resynthesis, on random and witness values and by z3 where the
 values agree. The equivalence checker's sweep of the same two netlists lists
 the same 2,717 points. Registers keep their names, and no register is added.
 
-========================================  ======  ===========================================
-register group (every lane)               points  changed by
-========================================  ======  ===========================================
-u_interp (h1_q, concat_q, state_q, ...)      488  restart taken from rx_lane_restart alone
-u_b3 count_q, parity_q, previous_q, ok     1,200  restart clears the slot like !slot_norm
-u_gen slot_ptr                               480  s1_live and ~lead_discard in justify, start
-u_gen slot_fill                              288  load on s1_live, is_h1, c1_here, running_phase
-u_gen slot_phase, slot_ndf_next              144  decide and start
-u_gen slot_slip, slot clock gate enable       96  lost on short_live, the new loads
-u_gen phase, d_valid, ev_valid, underflow     20  stage-1 phase select, decide, short_live
-tx_toh pt_done_valid                           1  cleared at a transmit restart
-========================================  ======  ===========================================
+==========================================  ======  ================================================
+register group (every lane)                 points  changed by
+==========================================  ======  ================================================
+u_interp (h1_q, concat_q, state_q, ...)        488  restart taken from rx_lane_restart alone
+u_b3 count_q, parity_q, previous_q, ok       1,200  restart clears the slot like !slot_norm
+u_gen slot_ptr                                 480  s1_live and ~lead_discard in justify, start
+u_gen slot_fill                                288  load on s1_live, is_h1, c1_here, running_phase
+u_gen slot_phase, slot_ndf_next                144  decide and start
+u_gen slot_slip, slot clock gate enable         96  lost on short_live, the new loads
+u_gen phase, d_valid, ev_valid, underflow       20  stage-1 phase select, decide, short_live
+tx_toh pt_done_valid                             1  cleared at a transmit restart
+==========================================  ======  ================================================
 
 How the edit is made
 --------------------
@@ -64,32 +64,53 @@ interpreter and two the generator.
 Placement and routing
 ---------------------
 
-New cells go into filler sites next to the place that the patch gives them,
-with every other cell locked in legalization (displacement 0), so no cell is
-moved or resized. 6,458 fillers are removed under them; the final stage fills
-the gaps again. The nets whose pins changed are rerouted incrementally, and a
-net that breaks the antenna rule would get a diode in a filler site (none was
+Every filler is taken out of the copy, and the final stage fills the gaps
+again. Each new cell is placed at the weighted mean of the cells on its nets
+(a net of n pins weighs 1/(n-1), nets of more than 32 pins are left out),
+in 30 sweeps that use each new place at once, and legalized with every start
+cell locked, so no start cell is moved or resized.
+
+The patch's cells at those places missed setup by up to 2.0 ns at the slow
+corner in a trial without repair: the restart condition reaches a slot's
+phase register through a chain of new single-drive gates that wandered
+200 um up and down the lane. The edit's timing is therefore repaired on
+estimated wires before routing, with every start cell and every net that no
+new cell touches held (do-not-touch), so that repair can only size the new
+cells, rebuild their cones and buffer the edit's nets: repair_design and
+repair_timing with a setup margin of 0.25 ns. The new cells are then
+legalized again with every start cell locked. The nets whose pins changed,
+and every net of a new cell, are rerouted incrementally, and a net that
+breaks the antenna rule would get a diode next to its gate (none was
 needed).
 
-The sign-off goals are bounded by these figures: cells_added 2,375,
-cells_removed 878 (the 6,458 removed fillers are listed apart), cells_resized
-0, cells_moved 0, and nets_rerouted 7,865. The last is measured by comparing
-the edited database's DEF with the start's: 2,375 new nets and 5,490 start nets
-with other wires, of which about 3,400 are neighbours that the router moved,
-not nets whose pins changed.
+The sign-off goals are bounded by the edit's measured figures: cells_added
+3,078 (the patch's 2,375, less 186 that the repair took out, and 889 that it
+added), cells_removed 878, cells_resized 0 and cells_moved 0 (start cells
+only), and nets_rerouted 9,158, which counts every start net with other wires
+and every new net, neighbours that the router moved included. The bounds are
+3,100, 878, 0, 0 and 9,400, so that the edit can't grow unseen. The except
+list of the frozen table names the 878 removed gates and is written by
+``scripts/eco2_frozen.py`` from the patch; ``make eco2-frozen`` compares the
+two.
 
 Results
 -------
 
-==============================  ============================================
-step                            result
-==============================  ============================================
-patch (``make eco2-patch``)     12 rounds, 630 edits kept, 13 min
-edit and route (eco2-edit)      0 router markers, 0 antenna violations, 2.5 min
-resynthesis against RTL         EQUIVALENT (exit 0), 16 s
-edited netlist against it       EQUIVALENT (exit 0), register by register, 4 s
-bad input (eco2-equiv-cases)    NOT-EQUIVALENT at pt_done_valid, as it must
-==============================  ============================================
+==================================  ==============================================
+step                                result
+==================================  ==============================================
+patch (``make eco2-patch``)         12 rounds, 630 edits kept, 13 min
+edit, repair and route              889 cells added and 199 resized by repair,
+(eco2-edit)                         5,175 nets rerouted, 0 router markers,
+                                    0 antenna violations, 4 min
+resynthesis against RTL             EQUIVALENT (exit 0)
+edited netlist against it           EQUIVALENT (exit 0), register by register
+bad input (eco2-equiv-cases)        NOT-EQUIVALENT at pt_done_valid, as it must
+timing (eco2-timing)                pass: setup, hold and limit violators as at
+                                    the start (table in the run record)
+fillers and checks                  0 wiring faults, 0 router markers,
+(eco2-final)                        0 antenna violations, 106,165 cells
+==================================  ==============================================
 
-The edit is about ten times the first plan's, and the patch step is slow for
-the design's size. Timing of the edited layout is left to the later stages.
+The edit is about twenty times the first plan's, and the patch step is slow
+for the design's size.

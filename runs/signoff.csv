@@ -13,3 +13,17 @@ pji_chip,setup_slack_ns,0.551382
 pji_chip,synth_cells,78971
 pji_chip,timed_endpoints,83705
 pji_chip,wire_length_um,6.82295e+06
+pji_chip_eco2,bench_line_mbps,2488.4
+pji_chip_eco2,cell_area_um2,1.85928e+06
+pji_chip_eco2,core_area_um2,3.85032e+06
+pji_chip_eco2,die_area_um2,7.55471e+06
+pji_chip_eco2,excepted_endpoints,21522
+pji_chip_eco2,exceptions,24
+pji_chip_eco2,hold_slack_ns,0.093669
+pji_chip_eco2,max_delays_ns,8
+pji_chip_eco2,period_ns,8.695
+pji_chip_eco2,power_mw,174.037
+pji_chip_eco2,setup_slack_ns,0.453795
+pji_chip_eco2,synth_cells,79767
+pji_chip_eco2,timed_endpoints,83705
+pji_chip_eco2,wire_length_um,7.1161e+06

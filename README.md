@@ -25,6 +25,14 @@ The picture is the routed layout of release 1.2 (`make image-final`): pads
 with their bond pads, the eight SRAM strips, the standard cells and the
 signal wiring, without the supply grid.
 
+![cells of the ECO](runs/pji_chip_eco2.png)
+
+The second picture places the 3,078 cells of release 1.3's ECO on the same
+die (`make image-eco2`, from the ECO's final DEF of 9636fb2): the patch's
+cells in red, those of the repair of its timing in yellow, beside the
+pointer generators of the four lanes, with the SRAMs in blue and the pads in
+grey.
+
 ## Targets and results
 
 Every figure below but the latency comes from one run, called rel5: `make
@@ -212,31 +220,68 @@ ECO on 1.2's routed database, so `rtl/` and `tb/` stay as 1.2 left them and
   through re-acquire, and `make test-gating-seeds` runs every gating bench on
   seeds 1 to 3; all pass on the base and the patched RTL.
 
-Open in release 1.3: the ECO's netlist edit, placement and routing on 1.2's
-database (the scripts in `mk/eco2.mk` and `flow/eco2_*.tcl`), its equivalence
-proof, sign-off of level pji_chip_eco2 with the own checks and the hand-off on
-the ECO's layout, the recording run of that level and the release run. The
-reset runs take 36 to 67 s each in Verilator, against about 70 s for the
-eight runs of 1.2 together, which slows sign-off's mutant and gate-level
-checks: the mutants of level pji_chip_eco2 took 40 minutes (six jobs), so CI
-leaves them out until the runs are shorter, and they run only in `make
-bench-eco2` and the whole sign-off; two new mutant survivors at the patched level (lane 3's read_hold of
-slot 0 stuck at 0, rx_toh's capture_load stuck at 1 in the capture assembly)
-have no better test yet. A trial that moved the transmit frame 31 us against
-the receive frame made the reset_rx sweep fail on the patched RTL
-(`receive reset at H1 word 5: SLOT_TX[24] fill 17, 18 at its last H1 before
-the reset`); the committed runs pass only at the frame offset at which they
-start, and whether the bench's idea of the last H1 before the reset or the
-RTL is off by the cycle of the reset is not yet traced. A trial to shorten
-the runs found that each sweep point needs at least seven frames (re-acquire
-and a loaded fill), so the 18 points alone need about 16 ms of simulated
-time; shorter runs mean fewer points or a different sweep. Weaknesses of the
-reset runs: the receive-reset
-sweep covers even core cycles in STS-48 and odd ones in STS-12, none in
-STS-48 without groups; no run holds OOF without LOS, meets an overflow with a
-receive reset, or pulses a soft reset with rx_clk stopped; the aims at reads
-and transmit restarts are open loop, and several of the new checks have not
-been seen to fail on a bad input.
+- The ECO's layout (`make eco2`, [runs/eco2.rst](runs/eco2.rst)): the
+  netlist edit (2,375 cells added, 878 removed, 1,054 pins moved), the new
+  cells placed next to their nets with every start cell locked, the edit's
+  own timing repaired with every start cell held (889 cells added, 199 new
+  cells resized), 5,175 nets rerouted with no router marker or antenna
+  violation, fillers and GDS. Setup, hold and limit violators are as at the
+  start in both modes at both corners (setup 0.627 ns, hold 0.091 ns on the
+  flow's extraction), and the core_clk register skew is 0.347 ns. The
+  equivalence checker proves the edited netlist equal to the resynthesis
+  register by register and the resynthesis equal to the patched RTL, and the
+  proof fails on the edit with the pass-through fix taken out. The frozen
+  table's except list names the 878 removed gates and is checked against the
+  patch (`make eco2-frozen`).
+- Level pji_chip_eco2 passed the whole sign-off on the ECO's layout of
+  9636fb2 in the recording run rec5 (SIGNOFF PASS, setup +0.454 ns, hold
+  +0.094 ns; [runs/eco2.rst](runs/eco2.rst), sign-off), whose figures
+  `runs/signoff.csv` now holds beside rec4's. The hand-off views were built
+  from that layout and read back, and the integration notes' port timing
+  table was written again from its models. The release run of 1.3 is the
+  next step.
+
+Open in release 1.3:
+
+- Power against release 1.2: on the ECO's layout idle is 10.989 mW and
+  STS-12 34.800 mW, above 1.2's 10.98 and 34.53 mW, which the ECO may not
+  exceed; full load (89.48 mW) and both shares pass. The edit's cells, the
+  loads they add to unchanged logic and clock trunk wires that the router
+  moved add 0.27 mW at STS-12, and three layouts missed by 0.26 to 0.27 mW
+  (runs/eco2.rst, power against release 1.2). `make check-power` fails on
+  it, and the miss is the row of `signoff/pending`.
+- The reset runs take 36 to 67 s each in Verilator, against about 70 s for
+  the eight runs of 1.2 together, which slows sign-off's mutant and
+  gate-level checks: the mutants of level pji_chip_eco2 took 68 minutes in
+  rec5 (ten jobs), so CI leaves them out and they run only in `make
+  bench-eco2` and the whole sign-off. A trial to shorten the runs found that
+  each sweep point needs at least seven frames (re-acquire and a loaded
+  fill), so the 18 points alone need about 16 ms of simulated time.
+- Two mutant survivors are new at the patched level. rx_toh's capture_load
+  stuck at 1 in the capture assembly can change nothing at the ports or
+  registers, by a reading of rx_toh: every byte that a capture write uses was
+  loaded last by a word that the true load condition also takes (a reasoned
+  argument, not a proof). Lane 3's read_hold of slot 0 stuck at 0 lets the
+  read pointer run on while the write side discards and park at offset 21
+  or more; the J1 is still read at the same time, so it shows only when the
+  slot's transmit H1 falls in the 19 columns before that read, as an NDF
+  with the old pointer. No run aims there yet. A fill check after each
+  receive reset was written and passes on the patched RTL, but does not
+  catch it, so it was not added.
+- A trial that moved the transmit frame 31 us against the receive frame made
+  the reset_rx sweep fail on the patched RTL (`receive reset at H1 word 5:
+  SLOT_TX[24] fill 17, 18 at its last H1 before the reset`). A reading of
+  the bench and of that trial's logs points at the bench: it reads the fills
+  "before the reset" right after choosing an H1 up to 195 us ahead, so at
+  some offsets a further H1 of the same slots still comes between that read
+  and the reset and loads a fill one byte away. This has not been shown in
+  simulation, and the bench is unchanged.
+- Weaknesses of the reset runs: the receive-reset sweep covers even core
+  cycles in STS-48 and odd ones in STS-12, none in STS-48 without groups; no
+  run holds OOF without LOS, meets an overflow with a receive reset, or
+  pulses a soft reset with rx_clk stopped; the aims at reads and transmit
+  restarts are open loop, and several of the new checks have not been seen to
+  fail on a bad input.
 
 Open:
 
