@@ -279,9 +279,10 @@ What failed or went unchecked
   path from lane 3's lead register through the repair's gates into slot 9's
   pointer. The aim's margins, not sign-off, give that figure, but the
   repair's single-drive gates on long nets are the weakest part of the edit.
-- The reset runs of the patched testbench pass at the frame offset of the
-  committed runs; at a 31 us offset the reset_rx sweep fails, which points at
-  the bench's choice of the read before the reset (README, open items).
+- The reset_rx run reads the fills "before the reset" too early, so a
+  legal fill load between that read and the reset fails it on correct RTL;
+  with the transmit frame 31 us later at -250 ppm it does (README, open
+  items). The test patch keeps this fault in release 1.3.
 - The ECO level's mutants leave lane 3's read_hold of slot 0 stuck at 0 and
   rx_toh's capture_load stuck at 1 alive (README, open items).
 - The two later power layouts were measured for power only, not signed off.

@@ -364,3 +364,59 @@ bad inputs. ``make signoff`` ended with exit 0 after 80 minutes, with the
 hand-off views built from the final layout, read back, and its twelve bad
 inputs failing the read-back. The new survivor 6 is caught by the overhead
 gating bench (``make test-toh-gating-cases``, added after 4442919).
+
+Release 1.3
+-----------
+
+The recording run rec5 was ``signoff run signoff/pji_chip_eco2.toml --record
+-j 10``, the whole sign-off of level pji_chip_eco2, on the ECO's layout that
+the working build of 9636fb2 held (``eco2.rst``). It wrote the 14
+pji_chip_eco2 rows of ``signoff.csv`` and left pji_chip's as rec4 wrote them:
+
+::
+
+    PASS  frozen       11 of 11 items passed, 734 s
+            note: placement: frozen.except allows 878 changes
+    PASS  mutants      2 of 2 items passed, 4068 s
+            note: survivor 97 (control): ../../var/cache/pji_build/eco2/src/rtl/es_read.v:135: u_core.u_lane3.u_gen.read_hold[0] stuck at 0 as the condition of 'end else if (read_hold[slot]) begin', in the logic of u_core.u_lane3.u_read.rd_addr
+            note: survivor 104 (control): ../../var/cache/pji_build/eco2/src/rtl/rx_toh.v:461: u_core.u_rx_toh.capture_load stuck at 1 as the condition of 'case (k[1:0])', in the logic of u_core.u_rx_toh.assembly
+    PASS  lvs          26 of 26 items passed, 6458 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS pji_chip_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.454 ns, hold +0.094 ns, 174.04 mW for the whole chip,
+7.12 m of wire, 106,165 placed cells, 79,767 synthesized cells of the patched
+RTL. The run shared the machine with the ECO's power layouts and took 108
+minutes.
+
+The release run rel6 was ``make signoff SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=10`` on a clean checkout of b1deffe with an empty build folder
+and an empty HOME. Its flow rebuilt release 1.2's final DEF byte for byte,
+and its ECO rebuilt the final DEF that rec5 read (sha256 ce8325255e6f...),
+byte for byte:
+
+::
+
+    1193640063f0d236abd9a438f73c0ddc85d592f71b6100e8e181ae3041b4a09c  build/flow/final/pji_chip.def
+    PASS  lvs          26 of 26 items passed, 5160 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pji_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    eco2-timing: pass
+    eco2-final: 0 wiring faults, 0 router markers, 0 antenna violations
+    PASS  mutants      2 of 2 items passed, 2583 s
+    PASS  lvs          26 of 26 items passed, 4505 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pji_chip_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    pending  check-power: idle 10.989 mW and STS-12 34.800 mW on the ECO's layout, ...
+
+Every figure of pji_chip_eco2 equals rec5's, and every own check on the ECO's
+layout passed with its bad inputs but ``check-power``, whose row of
+``signoff/pending`` the own checks' verdict accepted (idle 10.989 mW, STS-12
+34.800 mW, full load 89.476 mW). The hand-off views were built from the ECO's layout and read back
+(HANDOFF PASS), and their bad inputs failed the read-back. ``make signoff``
+ended with exit 0 after 197 minutes:
+
+::
+
+    pji_chip sign-off exit 0, gating seeds exit 0, ECO exit 0,
+    pji_chip_eco2 sign-off exit 0, own checks exit 0, hand-off exit 0
