@@ -70,9 +70,9 @@ set spi_inputs [get_ports {spi_sclk spi_cs_n spi_mosi}]
 set_max_delay 8.0 -ignore_clock_latency -from $spi_inputs
 # hold has no meaning on an asynchronous input
 set_false_path -hold -from $spi_inputs
-# spi_miso changes 3 to 5 core cycles after a rising edge of spi_sclk and the master samples it at the next
-# rising edge, 80 ns later at 12.5 MHz. No clock of the chip times it, so its path from the register to the
-# pin is bounded to one core cycle, which leaves the master over 70 ns.
+# spi_miso changes 3 to 4 core cycles after a rising edge of spi_sclk reaches the core, and the master samples
+# it at the next rising edge, 80 ns later at 12.5 MHz. No clock of the chip times it, so its path from the
+# register to the pin is bounded to 8 ns, which leaves the master about 35 ns.
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports spi_miso]
 # hold has no meaning for an output that the master samples asynchronously
 set_false_path -hold -to [get_ports spi_miso]

@@ -5,7 +5,7 @@
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
-# the scan-out muxes pass the chains to the tx_data pads only with scan_en high, where the shift mode's
+# the scan-out muxes pass the chains to the tx_data pads only with test_mode high, where the shift mode's
 # 50 ns clocks apply, so the function's tx_clk budget must not drive repair on them
 set_false_path -through [get_pins -of_objects [get_cells u_scan_out_*] -filter "name == A1"]
 

@@ -73,7 +73,7 @@ reason = "SPI pins, outside the chip's clocks, oversampled in core_clk behind a 
 scheme = "synchroniser"
 from = ["u_core.u_rx_fifo.read_gray", "u_core.u_rx_fifo.write_gray", "u_core.u_tx_fifo.rd_gray", "u_core.u_tx_fifo.wr_gray",
         "u_core.u_clk_ctrl.tx_on", "u_core.u_regs.sts12"]
-reason = "Gray-coded FIFO pointers, and static levels that change only with the datapath stopped, each through a sync_cell"
+reason = "Gray-coded FIFO pointers and the sts12 level, which changes only with the datapath stopped, each through a sync_cell. tx_on changes in traffic (it follows ~los & ~squelch), but it is one bit through its own sync_cell and alone gates the output registers"
 
 [[crossing]]
 scheme = "reset"
