@@ -180,6 +180,7 @@ spi_cs_n high between transactions                     80 ns
 spi_mosi setup to spi_sclk rising                      15 ns
 spi_mosi hold after spi_sclk rising                    25 ns
 spi_sclk rising to spi_miso change (pad pin, 10 pF)    26 ns     45 ns
+spi_cs_n rising to spi_miso 0 (core side of the pad)             4 core cycles
 last data bit sampled to register written                        8 core cycles
 last data bit sampled to store word written                      64 core cycles
 =====================================================  ========  ========
@@ -345,14 +346,16 @@ bit    name                set when
 0      los_seen            STATUS.los rises
 1      lof_seen            STATUS.lof rises
 2      oof_seen            STATUS.oof rises, except for the out-of-frame state that follows rst_n
-3      held_seen           any slot's SLOT_TX.held is set; writing 1 also clears every SLOT_TX.held
-4      slip_seen           any slot's SLOT_TX.slip is set; writing 1 also clears every SLOT_TX.slip
+3      held_seen           set by each refused command (SLOT_TX.held); writing 1 also clears every SLOT_TX.held
+4      slip_seen           set by each store overflow or underflow (SLOT_TX.slip); writing 1 also clears every SLOT_TX.slip
 5      count_lost          a counter event was lost because its counter was still pending
 =====  ==================  ==========================================================================
 
 The held and slip bits of a lane are cleared only while that lane's clocks
 run. A clear written while they are stopped (LOS, a reset of the path) is lost
-and the bits keep their value.
+and the bits keep their value. A SLOT_TX bit that stays set, for example
+after a clear lost while the lane clocks were stopped, does not set held_seen
+or slip_seen again.
 
 ENGINE_CFG[e] (0x0010 + e)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,7 +378,7 @@ bits   name             meaning
 7:0    pc               address of the next word to fetch, or of the STOP word
 8      active           run = 1 and not stopped
 9      stopped          stopped at a STOP word
-21:10  frames_left      transmit frames until the next fetch
+21:10  frames_left      frames without a fetch before the next fetch; 0 when the next frame fetches
 =====  ===============  ======================================================================
 
 SLOT_CFG[s] (0x0100 + s)
@@ -390,7 +393,8 @@ bits   name             function
 =====  ===============  ======================================================================
 
 For a member of an STS-3c group the lead slot's SLOT_CFG governs and the
-member's own is ignored. A change applies from the next transmit frame.
+member's own is ignored. A change of engine or seq_en applies from the slot's
+next H1 (transmit row 3), and of b3_corrupt from the slot's next B3 byte.
 
 SLOT_RX[s] (0x0140 + s)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,7 +413,7 @@ SLOT_TX[s] (0x0180 + s)
 =====  ===============  ======================================================================
 bits   name             meaning
 =====  ===============  ======================================================================
-9:0    pointer          transmitted pointer, 0 to 782
+9:0    pointer          transmitted pointer, 0 to 782; after an increment or decrement it shows the new pointer from the adjustment's H3 issue on
 15:10  fill             elastic store fill in bytes, 0 to 40, sampled at the slot's H1 in transmit row 3
 16     reacquire        slot is in re-acquire
 17     held             a command was refused (window, pending or NDF range); cleared through STICKY bit 3
@@ -501,7 +505,12 @@ with count 0 always jumps.
 Setting run from 0 to 1 clears the engine's state (loop counter, frame count,
 stopped) and fetches the word at start in the next transmit frame in which
 inject_en is 1. Clearing run stops the engine from the next frame. inject_en
-is sampled at the start of every transmit frame. In a frame that starts with
+and a new run are taken when the frame's first word (row 0, column 0, k 0) is
+issued. That word reaches tx_data through the transmit pipeline and FIFO 176
+to 184 ns after its issue at the nominal clocks (about 14 periods of
+tx_ref_clk), and about 85 ns after it in the first frame after the transmit
+path starts, while the FIFO is empty. Both figures were measured in simulation
+of the testbench's pointer run. In a frame that starts with
 it 0 the engines keep their state, fetch nothing, count no frames and give no
 commands. A command given for a frame stays for that frame when inject_en is
 cleared during it.
@@ -522,10 +531,11 @@ word                   content
 =====================  ====================================================================
 36r + i (0 to 323)     image: bits 8j+7..8j hold TOH byte t = 4i + j of row r (j = 0 to 3)
 324 + 5r + m           replace bits: bit k set means TOH byte t = 32m + k of row r is replaced
-369 to 511             not used by the datapath
+369 to 511             stored and read back, and not used by the datapath
 =====================  ====================================================================
 
-Bits 31:16 of the replace words with m = 4 are not used. A byte whose replace
+Bits 31:16 of the replace words with m = 4 are stored and read back, and not
+used by the datapath. A byte whose replace
 bit is set is transmitted from the image unless it is generated (A1, A2, B1,
 B2, H1, H2, H3), which always wins.
 

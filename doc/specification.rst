@@ -247,20 +247,20 @@ new pointer        NDF normal and pointer 0 to 782, different and not an increme
 invalid            anything else
 =================  ======================================================================
 
-=======  ==============================================  ======================================
-state    event                                           result
-=======  ==============================================  ======================================
-NORM     increment or decrement                          pointer +1 or -1 (mod 783), counted
-NORM     NDF enabled                                     pointer taken at once, counted
-NORM     3 consecutive equal new pointers                pointer taken, not counted as NDF
-NORM     8 consecutive invalid or NDF enabled            LOP
-NORM     3 consecutive AIS                               AIS
-AIS      NDF enabled                                     NORM at that pointer
-AIS      3 consecutive equal new or normal pointers      NORM at that pointer
-AIS      8 consecutive invalid                           LOP
-LOP      3 consecutive equal new or normal pointers      NORM at that pointer
-LOP      3 consecutive AIS                               AIS
-=======  ==============================================  ======================================
+=======  =========================================================  ======================================
+state    event                                                      result
+=======  =========================================================  ======================================
+NORM     increment or decrement                                     pointer +1 or -1 (mod 783), counted
+NORM     NDF enabled                                                pointer taken at once, counted
+NORM     3 consecutive equal new pointers                           pointer taken, not counted as NDF
+NORM     8 consecutive invalid or NDF enabled                       LOP
+NORM     3 consecutive AIS                                          AIS
+AIS      NDF enabled                                                NORM at that pointer, counted
+AIS      3 consecutive equal valid pointers (NDF normal, 0 to 782)  NORM at that pointer
+AIS      8 consecutive invalid                                      LOP
+LOP      3 consecutive equal valid pointers (NDF normal, 0 to 782)  NORM at that pointer
+LOP      3 consecutive AIS                                          AIS
+=======  =========================================================  ======================================
 
 Each run counts consecutive frames of its own indication, and any other
 indication ends it. In NORM both invalid pointers and NDF enabled count
@@ -475,7 +475,9 @@ B3 passes through in the payload and is not recomputed. The B3 byte is the
 byte 87 bytes after each J1 read from the store (in the lead's bytes for a
 group). Because the next SPE's B3 covers the B3 byte just sent, XORing every
 B3 with the same mask would show errors in the first SPE only. Each slot (or
-group) therefore keeps an 8-bit B3 offset, cleared in re-acquire. At every B3
+group) therefore keeps an 8-bit B3 offset. The offset is 0 in re-acquire, and
+the first B3 byte after the H1 that ends re-acquire is the first to take
+B3_MASK. At every B3
 byte the offset is first XORed with B3_MASK if SLOT_CFG.b3_corrupt is set, and
 the B3 byte is then sent XORed with the offset. A downstream B3 check sees the
 mask's bits in error in every SPE while b3_corrupt is set, and none once it is
@@ -611,7 +613,8 @@ lengths are in the reset table of the interface document. No port accepts a
 transfer while the logic behind it is in reset.
 
 A receive reset empties the receive FIFO, drops words on rx_data, returns the
-LOS detector (no LOS), the framer (OOF) and the interpreters (LOP) to their
+LOS detector (no LOS), the framer (OOF, with LOF and its integrating count
+cleared) and the interpreters (LOP) to their
 reset state, cancels a single-shot capture and puts every slot into
 re-acquire. The transmit side keeps its frame and sends path AIS on every
 slot.
