@@ -240,10 +240,15 @@ indication         condition
 =================  ======================================================================
 AIS                H1 and H2 all ones
 NDF enabled        NDF enabled and pointer 0 to 782
-increment          NDF normal, at least 3 of the 5 I bits inverted against the accepted pointer, no D bit inverted
-decrement          NDF normal, at least 3 of the 5 D bits inverted, no I bit inverted
+increment          NDF normal, at least 3 of the 5 I bits and at most 2 of the 5 D bits
+                   inverted against the accepted pointer, and the last NDF enabled,
+                   increment or decrement taken more than 3 frames before
+decrement          NDF normal, at least 3 of the 5 D bits and at most 2 of the 5 I bits
+                   inverted, and the last NDF enabled, increment or decrement taken more
+                   than 3 frames before
 normal             NDF normal and pointer 0 to 782, equal to the accepted pointer
-new pointer        NDF normal and pointer 0 to 782, different and not an increment or decrement
+new pointer        NDF normal and pointer 0 to 782, different and not an increment or
+                   decrement
 invalid            anything else
 =================  ======================================================================
 
@@ -262,7 +267,12 @@ LOP      3 consecutive equal valid pointers (NDF normal, 0 to 782)  NORM at that
 LOP      3 consecutive AIS                                          AIS
 =======  =========================================================  ======================================
 
-Each run counts consecutive frames of its own indication, and any other
+An NDF enabled, increment or decrement taken in frame n therefore blocks
+increments and decrements in frames
+n + 1 to n + 3, where a pointer with a majority of its I or D bits inverted is a
+new pointer (or invalid), and frame n + 4 can carry the next one. A pointer
+taken from 3 equal new pointers starts no such wait, and after reset none is
+running. Each run counts consecutive frames of its own indication, and any other
 indication ends it. In NORM both invalid pointers and NDF enabled count
 towards the run of 8. A run of equal new pointers restarts when a different
 one arrives. NDF enabled in LOP changes no state. An interpreter starts in LOP
@@ -280,7 +290,8 @@ A member's increment, decrement and NDF counters stay at 0.
 
 The interpreter marks the byte at the accepted pointer as J1. On an increment
 the byte after H3 is a stuff byte and is not written to the store, and on a
-decrement H3 carries a payload byte and is written.
+decrement H3 carries a payload byte and is written. At a decrement from
+pointer 0 that byte is the J1, and the pointer becomes 782.
 
 B3 check
 ~~~~~~~~
@@ -352,7 +363,9 @@ SLOT_TX.held, and a pending command is cleared.
 
 When a J1 marker is read at a position other than the transmit pointer outside
 re-acquire, for example after a received NDF, that position becomes the
-pointer and is sent with NDF set in the next frame.
+pointer and is sent with NDF set in the next frame. At the slot's own
+decrement from pointer 0 the byte read in H3 carries the J1, which starts the
+count to that SPE's B3 byte, and the pointer 782 stands.
 
 Pointer generation and justification
 ------------------------------------

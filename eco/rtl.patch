@@ -141,6 +141,17 @@ diff -ruN a/rtl/ptr_gen.v b/rtl/ptr_gen.v
  
      // stage 2 pipeline
      reg       t2_valid;
+@@ -392,8 +406,8 @@
+     wire [1:0] t2_adj     = adj_q[t2_lead * 2 +: 2];
+     wire [9:0] t2_ptr     = ptr_q[t2_lead * 10 +: 10];
+     wire [6:0] t2_b3      = b3_count_q[t2_k * 7 +: 7];
+-    wire       t2_j1      = t2_valid & t2_read & t2_payload & ~t2_member & s2_data[9] & s2_data[8];
+-    wire       t2_move    = t2_j1 & (t2_phase == RUN) & (t2_pos != t2_ptr);
++    wire       t2_j1      = t2_valid & t2_read & (t2_payload | t2_h3) & ~t2_member & s2_data[9] & s2_data[8];
++    wire       t2_move    = t2_j1 & (t2_phase == RUN) & (t2_pos != t2_ptr) & ~t2_h3;
+     wire       t2_b3_byte = t2_valid & t2_read & ~t2_member & ~t2_j1 & (t2_b3 == 7'd87);
+ 
+     // each B3 covers the one sent before it, so the mask accumulates in a per-slot offset.
 @@ -446,7 +460,7 @@
              wire d_here = d_valid & (d_k == K);
              wire [1:0] own_phase = phase_q[slot * 2 +: 2];
@@ -172,6 +183,130 @@ diff -ruN a/rtl/ptr_gen.v b/rtl/ptr_gen.v
          end
      end
  
+diff -ruN a/rtl/ptr_interp.v b/rtl/ptr_interp.v
+--- a/rtl/ptr_interp.v
++++ b/rtl/ptr_interp.v
+@@ -37,9 +37,6 @@
+     localparam ADJ_INC  = 2'd1;
+     localparam ADJ_DEC  = 2'd2;
+ 
+-    localparam [9:0] I_BITS = 10'b1010101010;
+-    localparam [9:0] D_BITS = 10'b0101010101;
+-
+     function [9:0] row_base;
+         input [3:0] row;
+         begin
+@@ -96,6 +93,7 @@
+     reg [119:0] cand_ptr_q;
+     reg [23:0]  adj_q;
+     reg [23:0]  concat_q;
++    reg [23:0]  adj_wait_q;
+ 
+     reg [3:0]   group_in;
+     reg         sts12_in;
+@@ -158,6 +156,7 @@
+     wire [35:0] concat_all = {concat_q, 12'd0};
+     wire [2:0] concat    = concat_all[rx_k * 3 +: 3];
+     wire [1:0] lead_adj  = adj_q[lead * 2 +: 2];
++    wire [1:0] adj_wait  = adj_wait_q[rx_k * 2 +: 2];
+ 
+     // pointer classification
+     wire [9:0] value       = {h1[1:0], rx_byte};
+@@ -168,8 +167,9 @@
+     wire [9:0] diff        = value ^ ptr;
+     wire [2:0] i_count     = count5({diff[9], diff[7], diff[5], diff[3], diff[1]});
+     wire [2:0] d_count     = count5({diff[8], diff[6], diff[4], diff[2], diff[0]});
+-    wire       inc_ind     = ndf_normal & (i_count >= 3'd3) & ((diff & D_BITS) == 10'd0);
+-    wire       dec_ind     = ndf_normal & (d_count >= 3'd3) & ((diff & I_BITS) == 10'd0);
++    wire       adj_free    = adj_wait == 2'd0;
++    wire       inc_ind     = ndf_normal & adj_free & (i_count >= 3'd3) & (d_count < 3'd3);
++    wire       dec_ind     = ndf_normal & adj_free & (d_count >= 3'd3) & (i_count < 3'd3);
+     wire       ndf_ind     = ndf_enabled & in_range;
+     wire       pointer_ind = ndf_normal & in_range;
+     wire       norm_ind    = pointer_ind & (value == ptr);
+@@ -199,6 +199,7 @@
+     reg [2:0] p_invalid;
+     reg [1:0] p_ais;
+     reg [1:0] p_cand_count;
++    reg [1:0] p_adj_wait;
+ 
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+@@ -223,6 +224,7 @@
+         p_invalid     <= invalid;
+         p_ais         <= ais;
+         p_cand_count  <= cand_count;
++        p_adj_wait    <= adj_wait;
+     end
+ 
+     wire       cand_accept = p_cand_match & (p_cand_count == 2'd2);
+@@ -335,6 +337,9 @@
+         endcase
+     end
+ 
++    // frames left in which no increment or decrement is taken, counted at every pointer of the lead
++    wire [1:0] next_adj_wait = (event_code != 2'd0) ? 2'd3 : p_adj_wait - {1'b0, p_adj_wait != 2'd0};
++
+     wire interp_update = p_update;
+ 
+     // per-slot registers
+@@ -361,6 +366,7 @@
+                     cand_count_q[slot * 2 +: 2]  <= 2'd0;
+                     cand_ptr_q[slot * 10 +: 10]  <= 10'd0;
+                     adj_q[slot * 2 +: 2]         <= ADJ_NONE;
++                    adj_wait_q[slot * 2 +: 2]    <= 2'd0;
+                 end else if (realign[slot]) begin
+                     state_q[slot * 2 +: 2]       <= LOP;
+                     invalid_q[slot * 3 +: 3]     <= 3'd0;
+@@ -375,6 +381,7 @@
+                     cand_count_q[slot * 2 +: 2]  <= next_cand_count;
+                     cand_ptr_q[slot * 10 +: 10]  <= next_cand_ptr;
+                     adj_q[slot * 2 +: 2]         <= next_adj;
++                    adj_wait_q[slot * 2 +: 2]    <= next_adj_wait;
+                 end else if (force_lop & (lead == K)) begin
+                     state_q[slot * 2 +: 2]       <= LOP;
+                     invalid_q[slot * 3 +: 3]     <= 3'd0;
+@@ -409,9 +416,9 @@
+         end
+     end
+ 
+-    // payload bytes and J1
++    // payload bytes and J1; a decrement from pointer 0 carries the J1 in H3
+     wire spe = payload ? ~(is_pos0 & (lead_adj == ADJ_INC)) : (is_h3 & (lead_adj == ADJ_DEC));
+-    wire j1  = payload & ~is_member & (state == NORM) & (pos == ptr) & spe;
++    wire j1  = (payload ? (pos == ptr) : (ptr == 10'd782)) & ~is_member & (state == NORM) & spe;
+ 
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+diff -ruN a/rtl/reg_bank.v b/rtl/reg_bank.v
+--- a/rtl/reg_bank.v
++++ b/rtl/reg_bank.v
+@@ -358,7 +358,7 @@
+                             end else if (cap_ack) begin
+                                 bus_rdata <= cap_rdata;
+                             end else if (seq_ack) begin
+-                                bus_rdata <= seq_rdata;
++                                bus_rdata <= {seq_rdata[31:29], 1'b0, seq_rdata[27:0]};
+                             end else begin
+                                 bus_rdata <= cnt_rdata;
+                             end
+diff -ruN a/rtl/seq_engine.v b/rtl/seq_engine.v
+--- a/rtl/seq_engine.v
++++ b/rtl/seq_engine.v
+@@ -16,9 +16,12 @@
+     wire        stopped     = state[29];
+     wire [11:0] frames_left = state[28:17];
+ 
++    // a pending restart reads as the state that its first fetch starts from
++    wire        shown_stopped = stopped & ~restart;
++
+     assign need_fetch = run & (restart | (~stopped & (frames_left == 12'd0)));
+     assign fetch_addr = restart ? start : pc;
+-    assign status     = {frames_left, stopped, run & ~stopped, pc};
++    assign status     = {frames_left & {12{~restart}}, shown_stopped, run & ~shown_stopped, fetch_addr};
+ 
+     // the engine clock runs only in the cycle of this engine's update
+     always @(posedge clk or negedge rst_n) begin
 diff -ruN a/rtl/tx_toh.v b/rtl/tx_toh.v
 --- a/rtl/tx_toh.v
 +++ b/rtl/tx_toh.v

@@ -3,7 +3,7 @@ from collections import Counter, deque
 from .frame import A1, A2, COLUMNS, PASS_THROUGH, ROWS, Frame, group_slots, image_byte, space_position
 from .generator import CAPACITY, FILL_CENTRE, SlotGenerator
 from .parity import b1_errors, b1_of, b2_errors, b2_of, popcount
-from .pointer import AIS_BYTES, CONCAT_BYTES, NORM, Interpreter, encode_pointer
+from .pointer import AIS_BYTES, CONCAT_BYTES, MAX_POINTER, NORM, Interpreter, encode_pointer
 from .scrambler import descramble, scramble
 from .frame import ROW_PAYLOAD
 
@@ -65,8 +65,9 @@ class SlotPath:
                 self.b3_count = None
                 self.b3_previous = None
         elif row == 3 and col == 2:
+            # the pointer is already one lower, so 782 marks a decrement from 0, whose J1 is the byte in H3
             if self.rx_event == "dec":
-                self.write([frame[3, 2, s] for s in self.slots], False)
+                self.write([frame[3, 2, s] for s in self.slots], self.rx_pointer == MAX_POINTER)
         elif col >= 3:
             if row == 3 and col == 3 and self.rx_event == "inc":
                 return
@@ -178,8 +179,10 @@ class SlotPath:
             if self.reacquire:
                 values = [AIS] * self.width
             elif self.action == ("dec",):
-                values, _ = self.read()
+                values, j1 = self.read()
                 values = values or [AIS] * self.width
+                if j1:
+                    self.corrupt_count = 0
             else:
                 values = [0] * self.width
             self.put(out, 3, 2, values)

@@ -1,6 +1,6 @@
 from .frame import COLUMNS, ROW_PAYLOAD, ROWS, space_position
 from .parity import bip8, popcount
-from .pointer import NORM, Interpreter
+from .pointer import MAX_POINTER, NORM, Interpreter
 from .scrambler import descramble
 
 
@@ -24,6 +24,10 @@ def spe_stream(line_frames, slots):
                         current = None
                     continue
                 if row == 3 and col == 2:
+                    if event == "dec" and pointer == MAX_POINTER:
+                        if current is not None:
+                            spes.append(current)
+                        current = []
                     if event == "dec" and current is not None:
                         current.append(tuple(frame[3, 2, s] for s in slots))
                     continue

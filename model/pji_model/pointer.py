@@ -23,7 +23,9 @@ def encode_pointer(pointer, kind="normal"):
     return (flag << 4) | (value >> 8), value & 0xFF
 
 
-def classify(h1, h2, accepted=None):
+def classify(h1, h2, accepted=None, adjustable=True):
+    """Indication of one frame's H1/H2. Increments and decrements need adjustable: the last NDF, increment or
+    decrement more than three frames before."""
     if (h1, h2) == AIS_BYTES:
         return "ais", None
     flag = h1 >> 4
@@ -36,9 +38,9 @@ def classify(h1, h2, accepted=None):
         diff = value ^ accepted
         inverted_i = popcount(diff & I_BITS)
         inverted_d = popcount(diff & D_BITS)
-        if inverted_i >= 3 and inverted_d == 0:
+        if adjustable and inverted_i >= 3 and inverted_d < 3:
             return "inc", None
-        if inverted_d >= 3 and inverted_i == 0:
+        if adjustable and inverted_d >= 3 and inverted_i < 3:
             return "dec", None
         if value == accepted:
             return "normal", value
@@ -55,10 +57,14 @@ class Interpreter:
         self.new_run = 0
         self.bad_run = 0
         self.ais_run = 0
+        self.since_adjustment = None
 
     def frame(self, h1, h2):
         """Take one frame's H1/H2; return the event (inc, dec, ndf, new or None)."""
-        kind, value = classify(h1, h2, self.pointer if self.state == NORM else None)
+        if self.since_adjustment is not None:
+            self.since_adjustment += 1
+        adjustable = self.since_adjustment is None or self.since_adjustment > 3
+        kind, value = classify(h1, h2, self.pointer if self.state == NORM else None, adjustable)
         if kind == "normal" and self.state != NORM:
             kind = "new"
         self.ais_run = self.ais_run + 1 if kind == "ais" else 0
@@ -87,6 +93,8 @@ class Interpreter:
             self.state = NORM
             event = "ndf"
 
+        if event is not None:
+            self.since_adjustment = 0
         if kind == "new" and self.new_run >= 3:
             self.pointer = value
             self.state = NORM

@@ -26,9 +26,9 @@ class SourcePath:
             return self.previous_bip
         return (self.spe * 37 + e * 11 + self.slots[0] * 5 + (e >> 4)) & 0xFF
 
-    def next_bytes(self, q, space):
+    def next_bytes(self, q, space, j1=False):
         pointer = self.pointer if space == 0 else self.previous_pointer
-        if q == pointer:
+        if j1 or q == pointer:
             if self.offset is not None:
                 self.spe += 1
             self.offset = 0
@@ -108,7 +108,7 @@ class SourceBuilder:
 
         for row in range(ROWS):
             if row == 3 and kind == "dec":
-                values = path.next_bytes(-1, 0)
+                values = path.next_bytes(-1, 0, j1=old == 0)
                 for slot, value in zip(path.slots, values):
                     frame[3, 2, slot] = value
             for col in range(3, COLUMNS):

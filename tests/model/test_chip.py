@@ -2,12 +2,12 @@ import unittest
 
 import support
 from pji_model.chip import Chip
-from pji_model.engine import INC, LOOP, NDF, STOP, encode_word
+from pji_model.engine import DEC, INC, LOOP, NDF, STOP, encode_word
 from pji_model.monitor import b3_errors, spe_stream
 from pji_model.parity import b1_errors, b2_errors
 from pji_model.pointer import NORM
 from pji_model.scrambler import descramble
-from pji_model.source import SourceBuilder
+from pji_model.source import J1_BYTE, SourceBuilder
 
 
 def run(chip, source, count, actions=None):
@@ -144,6 +144,52 @@ class InjectionTest(unittest.TestCase):
         self.advance(4)
         self.assertFalse(path.reacquire)
         self.assertEqual(path.interpreter.state, NORM)
+
+
+class DecrementFromZeroTest(unittest.TestCase):
+    """Slot 2 and group 1 decrement from pointer 0, so the J1 is the byte in H3 and the pointer becomes 782."""
+
+    def test_received(self):
+        chip = Chip(12, groups=[1])
+        source = SourceBuilder(12, groups=[1], pointers={1: 0, 2: 0})
+        received, sent = run(chip, source, 8)
+        more, more_sent = run(chip, source, 5, {source.count: {1: "dec", 2: "dec"}})
+        received += more
+        sent += more_sent
+        for slots in [(2,), (1, 5, 9)]:
+            lead = slots[0]
+            self.assertEqual(descramble(more[0])[3, 2, lead], J1_BYTE)
+            self.assertEqual(chip.counters[(lead, "rx_dec")], 1)
+            self.assertEqual(chip.paths[lead].rx_pointer, 782)
+            self.assertEqual(chip.counters[(lead, "b3_errors")], 0)
+            incoming, outgoing, _ = carried(received, sent, slots)
+            self.assertEqual({len(spe) for spe in incoming}, {783})
+            self.assertEqual({spe[0][0] for spe in incoming}, {J1_BYTE})
+            self.assertTrue(outgoing and all(spe in incoming for spe in outgoing))
+
+    def test_transmitted_with_b3_corruption(self):
+        chip = Chip(12, groups=[1])
+        source = SourceBuilder(12, groups=[1], pointers={1: 770, 2: 770})
+        received, sent = run(chip, source, 9)
+        pointer = chip.paths[2].tx_pointer
+        self.assertEqual(chip.paths[1].tx_pointer, pointer)
+        chip.b3_mask = 0x11
+        for slot in (1, 2):
+            chip.slot_cfg[slot].update(engine=3, seq_en=True, b3_corrupt=True)
+        chip.table[:2] = [encode_word(NDF, frames=3, arg=-pointer), encode_word(DEC, frames=100)]
+        chip.engines[3].set_run(True, 0)
+        chip.inject_en = True
+        more, more_sent = run(chip, source, 9)
+        received += more
+        sent += more_sent
+        for slots in [(2,), (1, 5, 9)]:
+            lead = slots[0]
+            self.assertEqual(descramble(more_sent[4])[3, 2, lead], J1_BYTE)
+            self.assertEqual(chip.paths[lead].tx_pointer, 782)
+            _, outgoing, events = carried(received, sent, slots)
+            self.assertEqual([event for _, _, event in events[-9:]], ["ndf", None, None, None, "dec", None, None, None, None])
+            self.assertEqual({len(spe) for spe in outgoing[-7:]}, {783})
+            self.assertEqual(b3_errors(outgoing)[-7:], [2] * 7)
 
 
 class OverheadTest(unittest.TestCase):
