@@ -8,6 +8,8 @@ SIGNOFF := signoff/pji_chip.toml
 # the core width, fixed at RTL freeze from the netlist at 52% starting utilization and the plan's core height;
 # empty, the floorplan sizes it from the netlist
 CORE_WIDTH ?= 1155.36
+# 1: the tree builder leaves the core-level clock gates where the clock stage places them (release 1.4)
+CLOCK_GATES_HELD ?= 0
 PLACE_DENSITY ?= 0.6
 
 # a file list other than design.json's, such as a stand-in core while the RTL is written
@@ -89,10 +91,11 @@ CTS_SCRIPTS := flow/setup.tcl flow/timing.tcl flow/pads.tcl flow/trees.tcl flow/
 	flow/clock_skew.tcl tools/timing_aim.tcl
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/place.def FORCE
-	$(call hash,$< $(CTS_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT))
+	$(call hash,$< $(CTS_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)$(if $(filter 1,$(CLOCK_GATES_HELD)), CLOCK_GATES_HELD=1))
 
 $(BUILD)/cts/cts.def: $(BUILD)/cts/inputs.sha
 	FLOW_IN=$(BUILD)/place FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" FLOW_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		FLOW_GATES_HELD=$(CLOCK_GATES_HELD) \
 		$(call layout,flow/cts.tcl,$(@D)/cts.log); status=$$?; grep -E '^FLOW-' $(@D)/cts.log; \
 		if [ $$status -ne 0 ] || ! grep -q '^FLOW-SKEW core_clk .*: pass$$' $(@D)/cts.log; then rm -f $@; exit 1; fi
 
@@ -351,6 +354,10 @@ early: $(BUILD)/place/place.def
 equiv: $(BUILD)/place/place.def
 	$(call equivalence,$(BUILD)/synth/files.txt,$(BUILD)/synth/pji_chip.v,$(BUILD)/synth/hints,$(BUILD)/place/place.v,$(BUILD)/equiv)
 
+# the frame-level reference model
+model-tests:
+	python3 -m unittest discover -s tests/model
+
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
@@ -365,15 +372,17 @@ image: $(BUILD)/place/place.def
 		$(BUILD)/place/setup.rpt; } > runs/pji_chip_placed_paths.rpt
 
 # checks of the layout and its netlist
-include mk/netlist.mk mk/layout_checks.mk mk/gds.mk mk/power.mk mk/handoff.mk mk/eco2.mk mk/reset_tests.mk
+include mk/netlist.mk mk/layout_checks.mk mk/gds.mk mk/power.mk mk/handoff.mk mk/r14.mk mk/reset_tests.mk
 
 # picture of the routed layout for the README
+ROUTED_IMAGE ?= runs/pji_chip_routed.png
+
 image-final: $(BUILD)/final/pji_chip.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< IMAGE_FILE=$(BUILD)/final/routed.png IMAGE_RESOLUTION=3 \
 		openroad -exit -no_splash -threads $(THREADS) flow/image.tcl > $(BUILD)/final/image.log 2>&1
-	convert $(BUILD)/final/routed.png -resize 60% -colors 32 -strip PNG8:runs/pji_chip_routed.png
+	convert $(BUILD)/final/routed.png -resize 60% -colors 32 -strip PNG8:$(ROUTED_IMAGE)
 
-ci: bench place shift check-floorplan check-floorplan-cases checks early equiv bench-eco2-ci
+ci: bench place shift check-floorplan check-floorplan-cases checks early equiv model-tests bench-r14-ci r14-early r14-equiv r14-floorplan
 
 # the whole sign-off on the final layout, then the project's own checks of it; the verdict is sign-off's
 FINAL_CHECKS := check-floorplan check-gating check-xprop-netlist check-scan-shift check-bist-netlist check-clocks \
@@ -406,36 +415,37 @@ check-pending-rows-cases:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-# The own checks of the ECO's layout read its netlist, extraction and GDS and the patched RTL, each in build
-# folders of its own, and hold idle and STS-12 power to release 1.2's figures. The ECO adds the reset runs, the
-# latency at every offset and the gating benches on three seeds, on the patched RTL.
-ECO2_LAYOUT := build/eco2/final
-ECO2_CHECK_VARS = FINAL_LAYOUT=$(ECO2_LAYOUT) RTL_LIST=build/eco2/src/files.txt CHECKS=build/checks_eco2 \
-	POWER_BUILD=build/power_eco2 NETSIM=build/netsim_eco2 LAYOUT_CHECKS=build/laychk_eco2 \
-	POWER_IDLE_MAX_MW=10.98 POWER_STS12_MAX_MW=34.53 \
+# The own checks of release 1.4's layout read its netlist, extraction and GDS and the patched RTL, each in build
+# folders of their own. The level adds the reset and rule runs, their faults, the latency at every offset and
+# the gating benches on three seeds, on the patched RTL.
+R14_LAYOUT := $(R14)/final
+R14_CHECK_VARS = FINAL_LAYOUT=$(R14_LAYOUT) BUILD=$(R14) RTL_LIST=$(R14_SRC)/files.txt CHECKS=build/checks_r14 \
+	POWER_BUILD=build/power_r14 NETSIM=build/netsim_r14 LAYOUT_CHECKS=build/laychk_r14 GDS_WORK=build/gds_r14 \
+	CLOCK_GATES_HELD=1 \
 	FINAL_CHECKS="$(FINAL_CHECKS) test-latency test-reset test-gating-seeds" \
-	FINAL_CHECK_CASES="$(FINAL_CHECK_CASES) test-reset-base"
-ECO2_HANDOFF_VARS = HANDOFF_LAYOUT=$(ECO2_LAYOUT) GDS_DEF=$(ECO2_LAYOUT)/pji_chip.def GDS_OUT=$(ECO2_LAYOUT)/pji_chip.gds \
-	HANDOFF_SIGNOFF=build/signoff/full_eco2
+	FINAL_CHECK_CASES="$(FINAL_CHECK_CASES) test-reset-base test-rule-cases"
+R14_HANDOFF_VARS = HANDOFF_LAYOUT=$(R14_LAYOUT) GDS_DEF=$(R14_LAYOUT)/pji_chip.def GDS_OUT=$(R14_LAYOUT)/pji_chip.gds \
+	HANDOFF_SIGNOFF=build/signoff/full_r14
 
 # Release 1.2 is rebuilt from the locked RTL and signed off, with the checksum of its final DEF in the log, and
-# the gating benches on three seeds on its RTL. The ECO is then built on that database and signed off, with the
-# own checks beside it and the hand-off from its layout. The verdicts are sign-off's.
+# the gating benches on three seeds on its RTL. Release 1.4 is then laid out from the patched RTL and signed
+# off, with the own checks beside it and the hand-off from its layout. The verdicts are sign-off's.
 signoff: $(BUILD)/final/pji_chip.gds
 	@mkdir -p build/signoff
 	sha256sum $(BUILD)/final/pji_chip.def
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS) > build/signoff/full.log 2>&1 & \
 		level=$$!; \
 		$(MAKE) test-gating-seeds CHECKS=build/checks > build/signoff/gating_seeds.log 2>&1; seeds=$$?; \
+		$(MAKE) r14 > build/signoff/r14.log 2>&1; layout=$$?; tail -n 3 build/signoff/r14.log; \
 		wait $$level; status=$$?; tail -n 3 build/signoff/full.log; \
-		$(MAKE) eco2 > build/signoff/eco2.log 2>&1; eco=$$?; grep -E '^(eco2|FAIL|pass)' build/signoff/eco2.log | tail -n 20; \
-		signoff run $(ECO2_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/full_eco2 $(SIGNOFF_ARGS) > build/signoff/full_eco2.log 2>&1 & \
+		sha256sum $(R14_LAYOUT)/pji_chip.def; \
+		signoff run $(R14_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/full_r14 $(SIGNOFF_ARGS) > build/signoff/full_r14.log 2>&1 & \
 		level=$$!; \
-		$(MAKE) final-checks $(ECO2_CHECK_VARS) > build/signoff/final_checks.log 2>&1; checks=$$?; \
-		wait $$level; eco_status=$$?; \
-		tail -n 3 build/signoff/full_eco2.log; grep -E '^(pass|FAIL|pending)' build/signoff/final_checks.log | tail -n 40; \
-		$(MAKE) handoff $(ECO2_HANDOFF_VARS) && $(MAKE) handoff-cases $(ECO2_HANDOFF_VARS); handoff=$$?; \
-		echo "pji_chip sign-off exit $$status, gating seeds exit $$seeds, ECO exit $$eco,"; \
-		echo "pji_chip_eco2 sign-off exit $$eco_status, own checks exit $$checks, hand-off exit $$handoff"; \
-		[ $$status -eq 0 ] && [ $$seeds -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$checks -eq 0 ] && \
+		$(MAKE) final-checks $(R14_CHECK_VARS) > build/signoff/final_checks.log 2>&1; checks=$$?; \
+		wait $$level; r14_status=$$?; \
+		tail -n 3 build/signoff/full_r14.log; grep -E '^(pass|FAIL|pending)' build/signoff/final_checks.log | tail -n 40; \
+		$(MAKE) handoff $(R14_HANDOFF_VARS) && $(MAKE) handoff-cases $(R14_HANDOFF_VARS); handoff=$$?; \
+		echo "pji_chip sign-off exit $$status, gating seeds exit $$seeds, release 1.4 layout exit $$layout,"; \
+		echo "pji_chip_r14 sign-off exit $$r14_status, own checks exit $$checks, hand-off exit $$handoff"; \
+		[ $$status -eq 0 ] && [ $$seeds -eq 0 ] && [ $$layout -eq 0 ] && [ $$r14_status -eq 0 ] && [ $$checks -eq 0 ] && \
 			[ $$handoff -eq 0 ]

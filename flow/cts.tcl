@@ -72,6 +72,28 @@ puts "reset nets on Metal4-Metal5: [llength $reset_nets]"
 
 source flow/clock_gates.tcl
 
+# The tree builder moves clock gates towards balance points of its own. In the layout of release 1.4 it took
+# u_cg_tx and the transmit lane gates up to 700 um from their subtrees, and core_clk read 0.416 ns of skew
+# here. That layout puts each gate below a root gate at the centre of its own loads and keeps every
+# core-level gate where it stands.
+if {$::env(FLOW_GATES_HELD)} {
+    foreach gate $root_gates {
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![core_gate $inst]} continue
+            lassign [load_centre [[$inst findITerm GCLK] getNet] $inst] x y
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[core_gate $inst]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
 # clock trees
 # The Liberty fanout limit of 8 binds the leaves. Skew is bounded so that the port registers stay in step
 # with their pads, and core_clk within its 0.39 ns once routed, which the check at the end of this stage

@@ -1,8 +1,9 @@
 # reset and restart runs of the testbench (eco/tb.patch, eco/runs.txt): on release 1.2's RTL, where each of the
 # three reset faults must show, and on the RTL patched by eco/rtl.patch, where every run must pass
-ECO2 ?= build/eco2
 RESET_BUILD := build/eco2_tb
-RESET_RUNS = $(patsubst +test=%,%,$(shell grep -v '^\#' eco/runs.txt))
+# the interpreter and register runs, which sign-off reaches through the pointer and spi runs
+RULE_RUNS := j1_in_h3 interp_justify engine_restart seq_reserved
+RESET_RUNS = $(patsubst +test=%,%,$(shell grep -v '^\#' eco/runs.txt)) $(RULE_RUNS)
 RESET_SEED ?= 1
 RESET_TIMEOUT ?= 1800
 
@@ -27,6 +28,15 @@ RESET_CASE_reset_rx_slip := receive reset on a read of slot [0-9]*: STICKY [0-9a
 RESET_CASE_reset_tx := transmit resets: counter [0-9]* (B3 errors of slot [0-9]*) is [0-9]* on a clean line
 RESET_CASE_reset_tx_moves := transmit resets: counter [0-9]* is [0-9]*, [0-9]* [a-z]* sent on the line to slot
 RESET_CASE_reset_los := pass-through of frame [0-9]* sent in the first frame after a transmit restart, expected 0x00
+RESET_CASE_interp_justify := interp_justify: [a-z]* from [0-9]* with bits [0-9a-f]* inverted as well, frame n + 0: SLOT_RX\[[0-9]*\] [0-9a-f]*, expected pointer [0-9]* in NORM
+RESET_CASE_interp_justify_swing := interp_justify: pointer [0-9]* sent after [0-9]*, frame n + 3: SLOT_RX\[[0-9]*\] [0-9a-f]*, expected pointer [0-9]* in NORM
+RESET_CASE_j1_in_h3 := j1_in_h3: decrement from 0: counter [0-9]* (B3 errors of slot [0-9]*) is [0-9]*, expected 0
+RESET_CASE_engine_restart := engine_restart: run 0 then 1 with start 44, before the next frame: ENGINE_STATUS\[1\] [0-9a-f]*, expected 0000012c
+RESET_CASE_seq_reserved := seq_reserved: SEQ_TABLE\[9\] written 10030000: register 0809 reads 10030000, expected 00030000
+RESET_BASE_CASES := reset_rx reset_rx_count reset_rx_slip reset_tx reset_tx_moves reset_los interp_justify interp_justify_swing \
+	j1_in_h3 engine_restart seq_reserved
+# the run of each case: its name up to the first of these suffixes
+reset_case_run = $(patsubst %_count,%,$(patsubst %_slip,%,$(patsubst %_moves,%,$(patsubst %_swing,%,$(1)))))
 
 $(RESET_BASE)/files.f: eco/tb.patch eco/runs.txt $(wildcard rtl/*.v tb/*)
 	rm -rf $(RESET_BASE)
@@ -35,6 +45,11 @@ $(RESET_BASE)/files.f: eco/tb.patch eco/runs.txt $(wildcard rtl/*.v tb/*)
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(RESET_BASE) -i $(CURDIR)/eco/tb.patch > /dev/null \
 		|| { echo "FAIL: eco/tb.patch does not apply to tb/"; rm -rf $(RESET_BASE); exit 1; }
 	@$(call reset_list,$@)
+
+# $(call reset_base_check,RUN,PATTERN)
+reset_base_check = line=$$(grep -m1 -e '$(2)' $(RESET_BASE)/$(1).log 2>/dev/null | sed 's/^ *//'); \
+	if [ -n "$$line" ]; then echo "pass: test=$(1) on release 1.2: $$line"; \
+	else echo "FAIL: test=$(1) on release 1.2 has no line '$(2)'"; status=1; fi
 
 test-reset-base: $(RESET_BASE)/files.f
 	@for run in $(RESET_RUNS); do \
@@ -45,15 +60,7 @@ test-reset-base: $(RESET_BASE)/files.f
 	for run in $(RESET_RUNS); do \
 		grep -q '^BENCH FAIL' $(RESET_BASE)/$$run.log || { echo "FAIL: test=$$run did not fail on release 1.2's RTL"; status=1; }; \
 	done; \
-	for case in reset_rx reset_rx_count reset_rx_slip reset_tx reset_tx_moves reset_los; do \
-		run=$$(echo $$case | sed 's/^\(reset_[a-z0-9]*\).*/\1/'); \
-		case "$$case" in reset_rx) pattern='$(RESET_CASE_reset_rx)';; reset_rx_count) pattern='$(RESET_CASE_reset_rx_count)';; \
-			reset_rx_slip) pattern='$(RESET_CASE_reset_rx_slip)';; reset_tx) pattern='$(RESET_CASE_reset_tx)';; \
-			reset_tx_moves) pattern='$(RESET_CASE_reset_tx_moves)';; reset_los) pattern='$(RESET_CASE_reset_los)';; esac; \
-		line=$$(grep -m1 -e "$$pattern" $(RESET_BASE)/$$run.log 2>/dev/null | sed 's/^ *//'); \
-		if [ -n "$$line" ]; then echo "pass: test=$$run on release 1.2: $$line"; \
-		else echo "FAIL: test=$$run on release 1.2 has no line '$$pattern'"; status=1; fi; \
-	done; \
+	$(foreach case,$(RESET_BASE_CASES),$(call reset_base_check,$(call reset_case_run,$(case)),$(RESET_CASE_$(case)));) \
 	exit $$status
 
 # Planted faults on release 1.2's RTL, each of which a run must report with its line: the always-on side of
@@ -91,13 +98,13 @@ test-reset-cases: $(RESET_BASE)/files.f
 # the patched RTL and testbench that make eco2-src writes, copied: every run must pass
 RESET_PATCHED := $(RESET_BUILD)/patched_run
 
-$(RESET_PATCHED)/files.f: $(ECO2)/src/files.txt
+$(RESET_PATCHED)/files.f: $(R14_SRC)/files.txt
 	@test -f eco/runs.txt || { echo "FAIL: eco/runs.txt is missing"; exit 1; }
-	@test -f $(ECO2)/src/tb/reset_runs.svh || { echo "FAIL: $(ECO2)/src/tb holds no reset runs"; exit 1; }
+	@test -f $(R14_SRC)/tb/reset_runs.svh || { echo "FAIL: $(R14_SRC)/tb holds no reset runs"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp -r $(ECO2)/src/rtl $(ECO2)/src/tb $(@D)/
-	@{ printf '%s\n' $(CELL_MODELS) $(MEMORY_MODELS); sed 's|^$(ECO2)/src/||' $<; } > $@
+	cp -r $(R14_SRC)/rtl $(R14_SRC)/tb $(@D)/
+	@{ printf '%s\n' $(CELL_MODELS) $(MEMORY_MODELS); sed 's|^$(R14_SRC)/||' $<; } > $@
 
 test-reset: $(RESET_PATCHED)/files.f
 	@for run in $(RESET_RUNS); do \
@@ -129,4 +136,41 @@ test-reset-verilate: $(RESET_PATCHED)/files.f
 		if [ $$result -eq 0 ] && tail -n 8 $(RESET_VERILATED)/$$run.log | grep -q '^BENCH PASS' && ! grep -q '^BENCH FAIL' $(RESET_VERILATED)/$$run.log; \
 		then echo "pass: test=$$run in $$seconds s"; else echo "FAIL: test=$$run, exit $$result, see $(RESET_VERILATED)/$$run.log"; status=1; fi; \
 	done; \
+	exit $$status
+
+# Release 1.3's lines put back, one at a time, into the patched RTL: each must fail its run with the line of
+# the fault, from the same random start as test-reset
+RULE_CASES := $(RESET_BUILD)/rule_cases
+RULE_FAULT_CASES := no_d_bit no_wait j1_payload_only ptr_gen_h3_j1 status_stored seq_reserved_read
+RULE_FAULT_no_d_bit := fault_interp_no_d_bit interp_justify
+RULE_PATTERN_no_d_bit := $(RESET_CASE_interp_justify)
+RULE_FAULT_no_wait := fault_interp_no_wait interp_justify
+RULE_PATTERN_no_wait := $(RESET_CASE_interp_justify_swing)
+RULE_FAULT_j1_payload_only := fault_interp_j1_payload_only j1_in_h3
+RULE_PATTERN_j1_payload_only := $(RESET_CASE_j1_in_h3)
+RULE_FAULT_ptr_gen_h3_j1 := fault_ptr_gen_h3_j1 j1_in_h3
+RULE_PATTERN_ptr_gen_h3_j1 := j1_in_h3: transmit decrement from 0: slot [0-9]*: [1-9][0-9]* of [0-9]* B3 bytes in [0-9]* frames not at B3_MASK [0-9a-f]*
+RULE_FAULT_status_stored := fault_engine_status_stored engine_restart
+RULE_PATTERN_status_stored := $(RESET_CASE_engine_restart)
+RULE_FAULT_seq_reserved_read := fault_seq_reserved_read seq_reserved
+RULE_PATTERN_seq_reserved_read := $(RESET_CASE_seq_reserved)
+
+# $(call rule_case_check,FAULT,RUN,PATTERN)
+rule_case_check = line=$$(grep -m1 -e '$(3)' $(RULE_CASES)/$(1)/$(2).log 2>/dev/null | sed 's/^ *//'); \
+	if grep -q '^BENCH FAIL' $(RULE_CASES)/$(1)/$(2).log 2>/dev/null && [ -n "$$line" ]; \
+	then echo "pass: $(1) fails test=$(2) ($$line)"; \
+	else echo "FAIL: $(1)$(reset_comma) no BENCH FAIL with '$(3)' in $(RULE_CASES)/$(1)/$(2).log"; status=1; fi
+
+.PHONY: test-rule-cases
+test-rule-cases: $(RESET_PATCHED)/files.f
+	rm -rf $(RULE_CASES)
+	@for case in $(foreach case,$(RULE_FAULT_CASES),$(word 1,$(RULE_FAULT_$(case)))); do \
+		(cd $(RESET_PATCHED) && $(CURDIR)/tests/cases/apply_fault.sh $(CURDIR)/tests/cases/$$case.sed files.f $(CURDIR)/$(RULE_CASES)/$$case) || exit 1; \
+	done
+	@for pair in $(foreach case,$(RULE_FAULT_CASES),$(subst $(eval) ,:,$(RULE_FAULT_$(case)))); do \
+		fault=$${pair%%:*}; run=$${pair##*:}; \
+		$(call reset_run,$(RESET_PATCHED),$(CURDIR)/$(RULE_CASES)/$$fault/files.f,$$run,$(CURDIR)/$(RULE_CASES)/$$fault/$$run.log,$(reset_random)) & \
+	done; wait
+	@status=0; \
+	$(foreach case,$(RULE_FAULT_CASES),$(call rule_case_check,$(word 1,$(RULE_FAULT_$(case))),$(word 2,$(RULE_FAULT_$(case))),$(RULE_PATTERN_$(case)));) \
 	exit $$status

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the ECO's file list and design.json, pointing at the patched copy of rtl/ and tb/."""
+"""Writes the file list and design.json of a level built from the patched copy of rtl/ and tb/."""
 import argparse
 import json
 import pathlib
@@ -19,7 +19,7 @@ design = json.loads(pathlib.Path(args.design).read_text())
 def moved(path):
     target = source / path
     if not target.exists():
-        raise SystemExit(f"eco2_design: {target} is missing from the patched copy")
+        raise SystemExit(f"patched_design: {target} is missing from the patched copy")
     return str(target)
 
 
@@ -34,7 +34,7 @@ if args.runs and pathlib.Path(args.runs).exists():
         if not line or line.startswith("#"):
             continue
         if not line.startswith("+"):
-            raise SystemExit(f"eco2_design: {args.runs}: '{line}' is not a plusarg line")
+            raise SystemExit(f"patched_design: {args.runs}: '{line}' is not a plusarg line")
         bench["plusargs"].append(line)
 
 pathlib.Path(args.files).write_text("\n".join(design["files"]) + "\n")
