@@ -411,7 +411,8 @@ final-checks: check-pending-rows-cases
 check-pending-rows-cases:
 	tests/cases/pending_rows_cases.sh build/checks/pending_rows
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars; sign-off takes
+# the two only in runs of their own
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
