@@ -62,6 +62,13 @@ eco2 no repair (7)    ECO timing    -2.02   -15.39  +0.09     n/a       0     n/
 rec5 (9636fb2) (7)    ECO timing    +0.63   0       +0.09     n/a       0     n/a
 rec5                  ECO final     -2.22   -115.7  +0.23     n/a       0     n/a
 eco2 p2 (8)           ECO final     -1.68   n/a     +0.23     n/a       0     n/a
+r14 t2 (9)            final         -1.39   n/a     n/a       n/a       0     n/a
+rec6 (6dd5e11) (10)   placement     +0.81   0       -0.57     0.099     none  2,272,669 (1)
+rec6                  clock tree    -0.48   -3.30   +0.10     n/a       n/a   2,461,604 (1)
+rec6                  shift repair  +0.89   0       +0.10     n/a       n/a   n/a
+rec6                  global route  -0.60   -11.93  +0.08     13 (11)   n/a   n/a
+rec6                  ECO           -0.43   -9.45   +0.08     0         0     n/a
+rec6                  final         -0.18   -0.54   +0.31     0         0     2,522,013 (1)
 ====================  ============  ======  ======  ========  ========  ====  =============
 
 (1) Design area with the macros, as ``report_design_area`` gives it (58% to
@@ -94,6 +101,16 @@ margins give the negative figures there, while sign-off's slack passes.
 (8) The same edit repaired with a setup margin of 0.1 ns, built for power
 only (``eco2.rst``, power against release 1.2).
 
+(9) A trial of release 1.4's layout with every core-level clock gate held
+where the placer put it: core_clk skew 0.355 ns at the clock stage, about
+0.5 ns more insertion and seven hold cells on a path from the receive FIFO
+(``r14.rst``, the clock stage). (10) The layout of release 1.4 (``make r14``)
+on a clean checkout of 6dd5e11, which the recording run rec6 read; the
+working build's final DEF was the same byte for byte. (11) 313 gcell edges
+over the adjusted capacity, 13 of them with more wires than free tracks, and
+446 such edges after the stage's timing repair; detailed routing ended with
+0 violations (``r14.rst``, stages).
+
 Up to rel4, the final stage's figures were read at the slow corner alone on
 plain tables and, as its log shows (STA-9772 after the extraction), before
 its extraction reached the timer, so they are timing without wire
@@ -125,13 +142,20 @@ Records:
   power against release 1.2 and its sign-off.
 - ``eco2_plan.rst``: the netlist edit and its placement and repair, with the
   counts that bound the ECO level's goals.
+- ``r14.rst``: the faults of release 1.3's RTL and their failing runs, why
+  release 1.4 is laid out afresh, the clock stage's trials, the ECO stage's
+  limit repair, the layout's stages and its sign-off.
 
 ``signoff.csv`` is written by ``signoff run signoff/pji_chip.toml --record``.
 Its rows come from the recording run rec4 on the layout of release 1.2
 (``signoff_runs.rst``), which renewed the figures of the eight checks that
 give them (bench, size, placement, constrained, exceptions, slack, power and
 routing) and replaced rec2's. The pji_chip_eco2 rows come from the whole
-recording run rec5 of that level on the ECO's layout of 9636fb2. The
+recording run rec5 of that level on the ECO's layout of 9636fb2, and the
+pji_chip_r14 rows from the recording run rec6 on release 1.4's layout
+(``signoff run signoff/pji_chip_r14.toml --record --only
+bench,size,placement,constrained,exceptions,slack,power,routing`` on a clean
+checkout of 6dd5e11, committed as 0799eb0). The
 ``record`` check holds later runs to these figures within 2%. The
 pji_chip_eco1 rows of rec3 stay at b036980 with that level.
 
@@ -139,3 +163,5 @@ pji_chip_eco1 rows of rec3 stay at b036980 with that level.
 ``make image`` from the current placement, and ``pji_chip_routed.png`` by
 ``make image-final`` from the final layout, both from the build of 010668d
 that rec4 read.
+``pji_chip_r14_routed.png`` is written by ``make image-r14`` from release
+1.4's final layout, from rec6's build of 6dd5e11.

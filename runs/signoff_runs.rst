@@ -420,3 +420,41 @@ ended with exit 0 after 197 minutes:
 
     pji_chip sign-off exit 0, gating seeds exit 0, ECO exit 0,
     pji_chip_eco2 sign-off exit 0, own checks exit 0, hand-off exit 0
+
+Release 1.4
+-----------
+
+The recording run rec6 wrote level pji_chip_r14's rows (``r14.rst``,
+sign-off). The first release run of 1.4, on 6dd5e11 with ``--release
+--record``, stopped at once: sign-off answered "CI and releases compare
+figures with the record; write it in a run of your own", as in release 1.0.
+
+The release run rel7 was ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of 0799eb0 with an empty build folder and an empty HOME. It rebuilt
+release 1.2's final DEF and release 1.4's final DEF byte for byte, and ended
+with exit 2 after 232 minutes:
+
+::
+
+    1193640063f0d236abd9a438f73c0ddc85d592f71b6100e8e181ae3041b4a09c  build/flow/final/pji_chip.def
+    PASS  mutants      2 of 2 items passed, 2272 s
+    PASS  lvs          26 of 26 items passed, 6464 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pji_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    3999ead71c6e2b6b9180bc401cc4f8126ffef9a0c0740fa901d7ef667c1c981e  build/r14/final/pji_chip.def
+    FAIL  gatesim      22 of 24 items passed, 3104 s
+            fail synth/test=reset_sts12: fails from seed2: BENCH FAIL test=reset_sts12: 1 checks failed, after: 14967491640 tx error: transmit frame restarted with 00000061, not at A1
+            fail final/test=reset_sts12: fails from seed2: (the same line)
+    FAIL  mutants      1 of 2 items passed, 4436 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivor 26 (all): .../rtl/seq_engine.v:20: u_core.u_seq.g_engine[5].u_engine.restart inverted in '~restart', in the logic of u_core.u_seq.g_engine[5].u_engine.shown_stopped
+    PASS  lvs          26 of 26 items passed, 6268 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL pji_chip_r14 (not signed off): 28 passed; failed: mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+    pji_chip sign-off exit 0, gating seeds exit 0, release 1.4 layout exit 0,
+    pji_chip_r14 sign-off exit 1, own checks exit 0, hand-off exit 0
+
+pji_chip's figures are those of rel6 and rec4. pji_chip_r14's are within 2%
+of rec6's, and every own check on release 1.4's layout passed with its bad
+inputs. Level pji_chip_r14 is not signed off; ``r14.rst`` gives the cause of
+both failures, which lie in the testbench, and the test patch that followed.
