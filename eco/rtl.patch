@@ -170,6 +170,15 @@ diff -ruN a/rtl/ptr_gen.v b/rtl/ptr_gen.v
                      slot_fill <= s1_fill;
                  end
              end
+@@ -646,7 +660,7 @@
+         end else if (t2_h2) begin
+             out_byte = path_ais ? 8'hFF : t2_member ? 8'hFF : t2_ptr[7:0] ^ h2_flip;
+         end else if (t2_h3) begin
+-            out_byte = path_ais ? 8'hFF : t2_read ? data : 8'h00;
++            out_byte = path_ais ? 8'hFF : t2_read ? data ^ b3_flip : 8'h00;
+         end else if (t2_payload) begin
+             out_byte = path_ais ? 8'hFF : t2_read ? data ^ b3_flip : 8'h00;
+         end else begin
 @@ -678,10 +692,10 @@
              held_event <= 1'b0;
              underflow  <= 1'b0;
@@ -307,6 +316,24 @@ diff -ruN a/rtl/seq_engine.v b/rtl/seq_engine.v
  
      // the engine clock runs only in the cycle of this engine's update
      always @(posedge clk or negedge rst_n) begin
+diff -ruN a/rtl/seq_step.v b/rtl/seq_step.v
+--- a/rtl/seq_step.v
++++ b/rtl/seq_step.v
+@@ -51,6 +51,14 @@
+ 
+         if (!run) begin
+             next_running = 1'b0;
++            // a restart that passes with run cleared leaves the engine at start, stopped by run alone
++            if (restart) begin
++                next_pc          = start;
++                next_loop_active = 1'b0;
++                next_loop_count  = 8'd0;
++                next_frames      = 12'd0;
++                next_stopped     = 1'b0;
++            end
+         end else if (fetched) begin
+             next_running = 1'b1;
+             next_stopped = 1'b0;
 diff -ruN a/rtl/tx_toh.v b/rtl/tx_toh.v
 --- a/rtl/tx_toh.v
 +++ b/rtl/tx_toh.v

@@ -2,7 +2,7 @@
 # three reset faults must show, and on the RTL patched by eco/rtl.patch, where every run must pass
 RESET_BUILD := build/eco2_tb
 # the interpreter and register runs, which sign-off reaches through the pointer and spi runs
-RULE_RUNS := j1_in_h3 interp_justify engine_restart seq_reserved
+RULE_RUNS := j1_in_h3 interp_justify engine_restart seq_reserved b3_in_h3
 RESET_RUNS = $(patsubst +test=%,%,$(shell grep -v '^\#' eco/runs.txt)) $(RULE_RUNS)
 RESET_SEED ?= 1
 RESET_TIMEOUT ?= 1800
@@ -32,11 +32,13 @@ RESET_CASE_interp_justify := interp_justify: [a-z]* from [0-9]* with bits [0-9a-
 RESET_CASE_interp_justify_swing := interp_justify: pointer [0-9]* sent after [0-9]*, frame n + 3: SLOT_RX\[[0-9]*\] [0-9a-f]*, expected pointer [0-9]* in NORM
 RESET_CASE_j1_in_h3 := j1_in_h3: decrement from 0: counter [0-9]* (B3 errors of slot [0-9]*) is [0-9]*, expected 0
 RESET_CASE_engine_restart := engine_restart: run 0 then 1 with start 44, before the next frame: ENGINE_STATUS\[1\] [0-9a-f]*, expected 0000012c
+RESET_CASE_engine_restart_cleared := engine_restart: run set and cleared again, two frames later: ENGINE_STATUS\[[0-9]*\] [0-9a-f]*, expected [0-9a-f]*
+RESET_CASE_b3_in_h3 := b3_in_h3: STS-[0-9]* case ([ab]): [A-Za-z0-9 -]*, B3 in H3 of the decrement from 696: B3 differs by [0-9a-f]*, expected [0-9a-f]*
 RESET_CASE_seq_reserved := seq_reserved: SEQ_TABLE\[9\] written 10030000: register 0809 reads 10030000, expected 00030000
 RESET_BASE_CASES := reset_rx reset_rx_count reset_rx_slip reset_tx reset_tx_moves reset_los interp_justify interp_justify_swing \
-	j1_in_h3 engine_restart seq_reserved
+	j1_in_h3 engine_restart engine_restart_cleared seq_reserved b3_in_h3
 # the run of each case: its name up to the first of these suffixes
-reset_case_run = $(patsubst %_count,%,$(patsubst %_slip,%,$(patsubst %_moves,%,$(patsubst %_swing,%,$(1)))))
+reset_case_run = $(patsubst %_cleared,%,$(patsubst %_count,%,$(patsubst %_slip,%,$(patsubst %_moves,%,$(patsubst %_swing,%,$(1))))))
 
 $(RESET_BASE)/files.f: eco/tb.patch eco/runs.txt $(wildcard rtl/*.v tb/*)
 	rm -rf $(RESET_BASE)
@@ -138,10 +140,11 @@ test-reset-verilate: $(RESET_PATCHED)/files.f
 	done; \
 	exit $$status
 
-# Release 1.3's lines put back, one at a time, into the patched RTL: each must fail its run with the line of
+# Lines of releases 1.3 and 1.4 put back, one at a time, into the patched RTL: each must fail its run with the line of
 # the fault, from the same random start as test-reset
 RULE_CASES := $(RESET_BUILD)/rule_cases
-RULE_FAULT_CASES := no_d_bit no_wait j1_payload_only ptr_gen_h3_j1 status_stored seq_reserved_read
+RULE_FAULT_CASES := no_d_bit no_wait j1_payload_only ptr_gen_h3_j1 status_stored seq_reserved_read ptr_gen_h3_b3 \
+	restart_without_run
 RULE_FAULT_no_d_bit := fault_interp_no_d_bit interp_justify
 RULE_PATTERN_no_d_bit := $(RESET_CASE_interp_justify)
 RULE_FAULT_no_wait := fault_interp_no_wait interp_justify
@@ -154,6 +157,10 @@ RULE_FAULT_status_stored := fault_engine_status_stored engine_restart
 RULE_PATTERN_status_stored := $(RESET_CASE_engine_restart)
 RULE_FAULT_seq_reserved_read := fault_seq_reserved_read seq_reserved
 RULE_PATTERN_seq_reserved_read := $(RESET_CASE_seq_reserved)
+RULE_FAULT_ptr_gen_h3_b3 := fault_ptr_gen_h3_b3 b3_in_h3
+RULE_PATTERN_ptr_gen_h3_b3 := $(RESET_CASE_b3_in_h3)
+RULE_FAULT_restart_without_run := fault_engine_restart_without_run engine_restart
+RULE_PATTERN_restart_without_run := $(RESET_CASE_engine_restart_cleared)
 
 # $(call rule_case_check,FAULT,RUN,PATTERN)
 rule_case_check = line=$$(grep -m1 -e '$(3)' $(RULE_CASES)/$(1)/$(2).log 2>/dev/null | sed 's/^ *//'); \
