@@ -28,16 +28,16 @@ pji_chip_eco2,synth_cells,79767
 pji_chip_eco2,timed_endpoints,83705
 pji_chip_eco2,wire_length_um,7.1161e+06
 pji_chip_r14,bench_line_mbps,2488.4
-pji_chip_r14,cell_area_um2,1.86289e+06
+pji_chip_r14,cell_area_um2,1.90277e+06
 pji_chip_r14,core_area_um2,3.85032e+06
 pji_chip_r14,die_area_um2,7.55471e+06
 pji_chip_r14,excepted_endpoints,21714
 pji_chip_r14,exceptions,24
-pji_chip_r14,hold_slack_ns,0.118282
+pji_chip_r14,hold_slack_ns,0.113352
 pji_chip_r14,max_delays_ns,8
 pji_chip_r14,period_ns,8.695
-pji_chip_r14,power_mw,174.217
-pji_chip_r14,setup_slack_ns,0.424392
-pji_chip_r14,synth_cells,80236
+pji_chip_r14,power_mw,174.867
+pji_chip_r14,setup_slack_ns,0.383283
+pji_chip_r14,synth_cells,80226
 pji_chip_r14,timed_endpoints,84309
-pji_chip_r14,wire_length_um,6.67273e+06
+pji_chip_r14,wire_length_um,6.85696e+06
