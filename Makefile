@@ -429,23 +429,22 @@ R14_HANDOFF_VARS = HANDOFF_LAYOUT=$(R14_LAYOUT) GDS_DEF=$(R14_LAYOUT)/pji_chip.d
 	HANDOFF_SIGNOFF=build/signoff/full_r14
 
 # Release 1.2 is rebuilt from the locked RTL and signed off, with the checksum of its final DEF in the log, and
-# the gating benches on three seeds on its RTL. Release 1.4 is laid out from the patched RTL meanwhile and
-# signed off beside it, with the own checks and then the hand-off from its layout. The verdicts are sign-off's.
+# the gating benches on three seeds on its RTL. Release 1.4 is then laid out from the patched RTL and signed
+# off, with the own checks beside it and the hand-off from its layout. The levels' sign-off runs go one after
+# the other, because each holds 12 to 14 GB and the two together left under 6 GB free. The verdicts are sign-off's.
 signoff: $(BUILD)/final/pji_chip.gds
 	@mkdir -p build/signoff
 	sha256sum $(BUILD)/final/pji_chip.def
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS) > build/signoff/full.log 2>&1 & \
 		level=$$!; \
-		$(MAKE) test-gating-seeds CHECKS=build/checks > build/signoff/gating_seeds.log 2>&1 & \
-		gating=$$!; \
+		$(MAKE) test-gating-seeds CHECKS=build/checks > build/signoff/gating_seeds.log 2>&1; seeds=$$?; \
 		$(MAKE) r14 > build/signoff/r14.log 2>&1; layout=$$?; tail -n 3 build/signoff/r14.log; \
+		wait $$level; status=$$?; tail -n 3 build/signoff/full.log; \
 		sha256sum $(R14_LAYOUT)/pji_chip.def; \
 		signoff run $(R14_SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/full_r14 $(SIGNOFF_ARGS) > build/signoff/full_r14.log 2>&1 & \
-		r14_level=$$!; \
-		wait $$gating; seeds=$$?; \
+		level=$$!; \
 		$(MAKE) final-checks $(R14_CHECK_VARS) > build/signoff/final_checks.log 2>&1; checks=$$?; \
-		wait $$level; status=$$?; tail -n 3 build/signoff/full.log; \
-		wait $$r14_level; r14_status=$$?; \
+		wait $$level; r14_status=$$?; \
 		tail -n 3 build/signoff/full_r14.log; grep -E '^(pass|FAIL|pending)' build/signoff/final_checks.log | tail -n 40; \
 		$(MAKE) handoff $(R14_HANDOFF_VARS) && $(MAKE) handoff-cases $(R14_HANDOFF_VARS); handoff=$$?; \
 		echo "pji_chip sign-off exit $$status, gating seeds exit $$seeds, release 1.4 layout exit $$layout,"; \
