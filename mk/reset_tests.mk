@@ -144,7 +144,7 @@ test-reset-verilate: $(RESET_PATCHED)/files.f
 # the fault, from the same random start as test-reset
 RULE_CASES := $(RESET_BUILD)/rule_cases
 RULE_FAULT_CASES := no_d_bit no_wait j1_payload_only ptr_gen_h3_j1 status_stored seq_reserved_read ptr_gen_h3_b3 \
-	restart_without_run
+	restart_without_run lane3_read_hold
 RULE_FAULT_no_d_bit := fault_interp_no_d_bit interp_justify
 RULE_PATTERN_no_d_bit := $(RESET_CASE_interp_justify)
 RULE_FAULT_no_wait := fault_interp_no_wait interp_justify
@@ -161,6 +161,9 @@ RULE_FAULT_ptr_gen_h3_b3 := fault_ptr_gen_h3_b3 b3_in_h3
 RULE_PATTERN_ptr_gen_h3_b3 := $(RESET_CASE_b3_in_h3)
 RULE_FAULT_restart_without_run := fault_engine_restart_without_run engine_restart
 RULE_PATTERN_restart_without_run := $(RESET_CASE_engine_restart_cleared)
+# a mutant that the mutants check left alive: lane 3's slot 0 read address not held while the slot is held
+RULE_FAULT_lane3_read_hold := mutant_lane3_read_hold reset_tx
+RULE_PATTERN_lane3_read_hold := reset_tx: [0-9]* NDFs after a reset did not point at a J1
 
 # $(call rule_case_check,FAULT,RUN,PATTERN)
 rule_case_check = line=$$(grep -m1 -e '$(3)' $(RULE_CASES)/$(1)/$(2).log 2>/dev/null | sed 's/^ *//'); \
