@@ -14,7 +14,7 @@ document.
 Figures below that come from a layout name their run. They were measured on
 the layout of release 1.4, which ``make signoff`` builds from release 1.2's
 RTL with the patches of ``eco/`` by the same flow, and whose hand-off views
-the release run rel7 built (README, targets and results). The pads and their
+the release run rel8 built (README, targets and results). The pads and their
 bond pads stand where they stood in release 1.2.
 
 Die and bond pads
@@ -279,25 +279,25 @@ edge.
 
 Figures at the pins, read from the models' tables at 0.5 ns input and clock
 transition and 10 pF of board load on each output. The models give minimum
-periods of core_clk 8.27 ns, rx_clk 5.14 ns, tx_ref_clk 6.33 ns at the slow
-corner and core_clk 3.24 ns, rx_clk 2.25 ns, tx_ref_clk 2.66 ns at the fast
+periods of core_clk 8.31 ns, rx_clk 5.68 ns, tx_ref_clk 6.42 ns at the slow
+corner and core_clk 3.22 ns, rx_clk 2.44 ns, tx_ref_clk 2.69 ns at the fast
 corner.
 
 =============  ======  =====================  ========  ========
 port           corner  figure                 min (ns)  max (ns)
 =============  ======  =====================  ========  ========
-rx_data[31:0]  slow    setup to rx_clk        0.69      3.36
-rx_data[31:0]  slow    hold after rx_clk      -2.64     -0.25
-rx_data[31:0]  fast    setup to rx_clk        0.28      1.40
-rx_data[31:0]  fast    hold after rx_clk      -1.10     -0.09
-tx_data[31:0]  slow    delay from tx_ref_clk  6.24      6.99
-tx_data[31:0]  slow    change after tx_clk    0.65      1.94
-tx_data[31:0]  fast    delay from tx_ref_clk  2.42      2.93
-tx_data[31:0]  fast    change after tx_clk    0.09      0.79
-tx_clk         slow    delay from tx_ref_clk  5.04      5.59
-tx_clk         fast    delay from tx_ref_clk  2.14      2.32
-spi_miso       slow    delay from core_clk    9.06      9.28
-spi_miso       fast    delay from core_clk    3.73      4.07
+rx_data[31:0]  slow    setup to rx_clk        0.60      2.92
+rx_data[31:0]  slow    hold after rx_clk      -2.16     -0.11
+rx_data[31:0]  fast    setup to rx_clk        0.22      1.28
+rx_data[31:0]  fast    hold after rx_clk      -0.97     -0.01
+tx_data[31:0]  slow    delay from tx_ref_clk  6.13      6.99
+tx_data[31:0]  slow    change after tx_clk    0.62      2.08
+tx_data[31:0]  fast    delay from tx_ref_clk  2.38      2.92
+tx_data[31:0]  fast    change after tx_clk    0.08      0.83
+tx_clk         slow    delay from tx_ref_clk  4.91      5.51
+tx_clk         fast    delay from tx_ref_clk  2.10      2.31
+spi_miso       slow    delay from core_clk    9.14      9.35
+spi_miso       fast    delay from core_clk    3.75      4.09
 =============  ======  =====================  ========  ========
 
 .. end generated port timing table
