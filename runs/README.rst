@@ -69,12 +69,18 @@ rec6                  shift repair  +0.89   0       +0.10     n/a       n/a   n/
 rec6                  global route  -0.60   -11.93  +0.08     13 (11)   n/a   n/a
 rec6                  ECO           -0.43   -9.45   +0.08     0         0     n/a
 rec6                  final         -0.18   -0.54   +0.31     0         0     2,522,013 (1)
+rec7 (5a65639) (12)   placement     +0.67   0       -0.58     0.098     none  2,265,136 (1)
+rec7                  clock tree    -0.60   -0.80   +0.10     n/a       n/a   2,482,780 (1)
+rec7                  shift repair  +1.03   0       +0.11     n/a       n/a   n/a
+rec7                  global route  -0.37   -2.67   +0.08     0 (2)     n/a   n/a
+rec7                  ECO           -0.17   -0.33   +0.09     0         0     n/a
+rec7                  final         +0.27   0       +0.29     0         0     2,561,890 (1)
 ====================  ============  ======  ======  ========  ========  ====  =============
 
 (1) Design area with the macros, as ``report_design_area`` gives it (58% to
-64% of the core). (2) 599 gcell edges in 3ad4afb and 495 in rel3 go over the
-adjusted capacity, by 858 and 603 tracks, all of which have free tracks, so
-no edge overflows.
+64% of the core). (2) 599 gcell edges in 3ad4afb, 495 in rel3 and 1,019 in rec7 go
+over the adjusted capacity, by 858, 603 and 1,543 tracks, all of which have
+free tracks, so no edge overflows.
 
 (3) The clock ECO of release 1.1 on rel3's final database
 (``clock_eco.rst``), at the slow corner on its own extraction read back from
@@ -110,6 +116,11 @@ working build's final DEF was the same byte for byte. (11) 313 gcell edges
 over the adjusted capacity, 13 of them with more wires than free tracks, and
 446 such edges after the stage's timing repair; detailed routing ended with
 0 violations (``r14.rst``, stages).
+(12) The layout of release 1.4 from the RTL with the B3 byte in H3 and the
+engines' restart with run cleared mended (``make r14``) on a clean checkout of
+5a65639, which the recording run rec7 read; the working build's final DEF
+was the same byte for byte, and the release run rel8 rebuilt it again on a
+clean checkout of 57e21f2 (``r14.rst``, stages).
 
 Up to rel4, the final stage's figures were read at the slow corner alone on
 plain tables and, as its log shows (STA-9772 after the extraction), before

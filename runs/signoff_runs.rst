@@ -458,3 +458,46 @@ pji_chip's figures are those of rel6 and rec4. pji_chip_r14's are within 2%
 of rec6's, and every own check on release 1.4's layout passed with its bad
 inputs. Level pji_chip_r14 is not signed off; ``r14.rst`` gives the cause of
 both failures, which lie in the testbench, and the test patch that followed.
+
+The layout was built again after two more mends of the RTL (``r14.rst``), and
+the recording run rec7 wrote level pji_chip_r14's rows on a clean checkout of
+5a65639. The release run rel8 was ``make signoff SIGNOFF_ARGS=--release`` on
+a clean checkout of 57e21f2 with an empty build folder and an empty HOME. Its
+``make signoff`` ran the two levels' sign-off side by side. After 17 minutes
+the processes held 14.2 GB (pji_chip) and 12.0 GB (pji_chip_r14) and 5.6 GB
+of 47 GB stood free, so pji_chip's run was stopped, as in the first release
+run of 1.1. It was started again in the same checkout and build folder
+(``signoff run signoff/pji_chip.toml -j 8 --out build/signoff/full
+--release``) beside pji_chip_r14's run. The kernel stopped the first of
+these starts for memory, the second was stopped at once because pji_chip_r14's
+process could have been the kernel's next choice, and a watch on free memory
+stopped the third; the fourth ran to its end, beside the last 31 minutes of
+pji_chip_r14's LVS. ``make signoff`` now runs the levels
+one after the other. The
+hand-off's check of the integration notes' port timing table failed on the
+first layout's table; the table was written again from rel8's models, and
+``make handoff-check-docs`` and ``handoff-cases`` passed on rel8's views:
+
+::
+
+    1193640063f0d236abd9a438f73c0ddc85d592f71b6100e8e181ae3041b4a09c  build/flow/final/pji_chip.def
+    3f7c902328b5b6de87f86e43c4d1c5c0d99633103a9e2b48213108ed4dfdf020  build/r14/final/pji_chip.def
+    PASS  gatesim      24 of 24 items passed, 3167 s
+    PASS  mutants      2 of 2 items passed, 4700 s
+    PASS  lvs          26 of 26 items passed, 8108 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pji_chip_r14: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL: the port timing table in doc/integration.rst differs from the one generated now; make port-timing writes it:
+    pji_chip sign-off exit 143, gating seeds exit 0, release 1.4 layout exit 0,
+    pji_chip_r14 sign-off exit 0, own checks exit 0, hand-off exit 2
+
+The fourth start of pji_chip's run ended::
+
+    PASS  mutants      2 of 2 items passed, 2620 s
+    PASS  lvs          26 of 26 items passed, 6334 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pji_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both levels are signed off with the release bars: pji_chip's figures are within
+2% of rec4's and pji_chip_r14's within 2% of rec7's, and every own check on
+release 1.4's layout passed with its bad inputs.

@@ -13,11 +13,11 @@ chip is one flat level in IHP SG13G2 with a 91-pad ring and eight SRAM
 macros, configured over an SPI slave. Release 1.4 takes pointer
 justifications by GR-253's rules (a majority of the I or D bits, and a wait of
 three frames after each pointer event), marks the J1 carried in H3 at a
-decrement from pointer 0, shows a pending engine restart in ENGINE_STATUS and
-reads SEQ_TABLE's reserved bit as 0, in a layout built afresh from the patched
-RTL ([doc/release-1.4.rst](doc/release-1.4.rst)); its sign-off at the new
-layout's level is open, since the release run failed two checks that rest on
-the testbench (Targets and results). Release 1.3 fixed three reset
+decrement from pointer 0, sends a B3 byte carried in H3 with the slot's B3
+offset, shows a pending engine restart in ENGINE_STATUS, leaves an engine
+whose restart passes with run cleared at its start, and reads SEQ_TABLE's
+reserved bit as 0, in a layout built afresh from the patched RTL
+([doc/release-1.4.rst](doc/release-1.4.rst)). Release 1.3 fixed three reset
 and restart faults by a functional ECO on release 1.2's routed database
 ([doc/release-1.3.rst](doc/release-1.3.rst)). Release 1.2, which cuts
 full-load power by 17% with clock gates on rarely written register banks in a
@@ -29,81 +29,78 @@ b036980), and release 1.0 in [doc/release-1.0.rst](doc/release-1.0.rst).
 ![routed pji_chip, release 1.4](runs/pji_chip_r14_routed.png)
 
 The picture is the routed layout of release 1.4 (`make image-r14`, from
-rec6's build of 6dd5e11): pads with their bond pads, the eight SRAM strips, the standard
+the working build whose final DEF equals rec7's and rel8's): pads with their bond pads, the eight SRAM strips, the standard
 cells and the signal wiring, without the supply grid. Release 1.2's routed
 layout is `runs/pji_chip_routed.png` (`make image-final`) and the cells of
 release 1.3's ECO are in `runs/pji_chip_eco2.png`.
 
 ## Targets and results
 
-Every figure below comes from one run, called rel7: `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of commit 0799eb0 with an empty
+Every figure below comes from one run, called rel8: `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit 57e21f2 with an empty
 build folder and an empty HOME. It rebuilt release 1.2 from synthesis to the
-GDS (final DEF equal byte for byte to rel6's) and signed it off at level
-pji_chip, laid out release 1.4 from the patched RTL (final DEF sha256
-3999ead71c6e..., equal byte for byte to the one that the recording run rec6
+GDS (final DEF sha256 1193640063f0..., equal byte for byte to rel6's and
+rel7's), laid out release 1.4 from the patched RTL (final DEF sha256
+3f7c902328b5..., equal byte for byte to the one that the recording run rec7
 read), ran the whole sign-off of level pji_chip_r14 with the release bars,
-the own checks on that layout beside it and the hand-off views from it, and
-ended after 232 minutes. Sign-off compared pji_chip's figures with rec4's and
-pji_chip_r14's with rec6's (`runs/signoff.csv`). Commits after 0799eb0
-change the documents and the test patch `eco/tb.patch` (below). Runs are
-listed in
+the own checks on that layout beside it and the hand-off views from it. That
+checkout ran the two levels' sign-off side by side, and pji_chip's run was
+stopped before the machine ran out of memory. It was started again with the
+release bars in the same checkout and build folder (`signoff run
+signoff/pji_chip.toml -j 8 --out build/signoff/full --release`), and the
+last of those starts ran to its end; `make signoff` now runs the levels one
+after the other. The hand-off
+views were all built and read back, but the check of the integration notes'
+port timing table failed, since the table was still release 1.4's first
+layout's. It was written again from rel8's models and then matched them, and
+the hand-off's bad inputs were run on rel8's views (`make handoff-check-docs`
+and `handoff-cases` on rel8's build). Sign-off compared pji_chip's figures
+with rec4's and pji_chip_r14's with rec7's (`runs/signoff.csv`). Commits
+after 57e21f2 change the documents, the order of the levels in `make
+signoff`, and the test patch `eco/tb.patch` (a check of the reset runs,
+below), which changes no file of the layout. Runs are listed in
 [runs/README.rst](runs/README.rst), and release 1.4's layout in
 [runs/r14.rst](runs/r14.rst).
 
-rel7 ended SIGNOFF PASS at level pji_chip (30 checks; record within 2% of
-rec4) and **SIGNOFF FAIL at level pji_chip_r14**: 28 checks passed, and two
-failed. `mutants` caught 25 of 30 mutants over all modules (83.3%, bar 85%),
-16 of 20 in control logic (80%, bar 70%); a new survivor is seq_engine's
-restart inverted in the stopped flag shown in ENGINE_STATUS, which no run read
-on a stopped engine. `gatesim` failed test=reset_sts12 from its second random
-start, on the synthesized and the final netlist alike: the run's LOS from
-zeros let received zero payload reach tx_data before LOS was declared, and the
-monitor took four zero bytes for a transmit restart and then the next H1 byte
-for a frame that did not start at A1. The same start fails on the RTL
-(`+verilator+seed+2`), so this is a fault of the bench's monitor, not of the
-netlist. Every own check passed on release 1.4's layout with its bad inputs
-(`make final-checks`, exit 0), and the hand-off views were built from it and
-read back. **Release 1.4 is therefore not signed off.** The test patch after
-rel7 reads ENGINE_STATUS of every engine stopped at a STOP word; the
-monitor's fault stays in as a listed miss (Status, Open in release 1.4), and
-the whole sign-off of level pji_chip_r14 has not run on the new patch. The log
-excerpts are in [runs/signoff_runs.rst](runs/signoff_runs.rst).
+rel8 ended **SIGNOFF PASS at level pji_chip_r14** (30 checks, record within
+2% of rec7) and SIGNOFF PASS (30 checks, record within 2% of rec4) at level pji_chip. Every own check passed on
+release 1.4's layout with its bad inputs (`make final-checks`, exit 0). The
+log excerpts are in [runs/signoff_runs.rst](runs/signoff_runs.rst).
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), 0.26 ns setup uncertainty, 5% OCV | setup met in func and shift at the slow, typical and fast corners; worst slack +0.424 ns (func, slow corner, the replace SRAM's A_DOUT[15] to tx_toh's image_q[15]), shift +1.506 ns | sign-off slack, rel7 (pji_chip_r14) |
-| line clocks | 77.76 MHz (12.86 ns), 0.39 ns | met, in the same figure | sign-off slack, rel7 |
-| hold | 0.05 ns uncertainty, every corner | met in both modes at three corners, worst slack +0.118 ns (fast corner, the scan hop from engine 2's state to engine 4's) | sign-off slack, rel7 |
-| receive and transmit ports | 1.0 to 5.1 ns in, 1.0 to 6.4 ns out against the pins, 10 pF | met; skew at the port registers passes | sign-off slack and clocks, rel7 |
-| crossings and asynchronous inputs | bounded within 8 ns | every crossing listed and bounded (1,068) | sign-off crossings and constrained, rel7 |
-| shift mode | 20 MHz, same port budgets | met at three corners | sign-off slack, rel7 |
-| slew, load, fanout | the libraries' limits; pads at 10 pF within their tables | pass, 19 of 19 items | sign-off electrical, rel7 |
-| static IR drop | 1.6% at full-load power | 0.31% on VDD (3.71 mV); the pads' own current left out | sign-off ir, rel7 |
-| routing | Metal1 to Metal5 for signals, no marker | pass: no router marker, no open or short, antennas pass (6.67 m of signal wire) | sign-off routing and antenna, rel7 |
-| DRC | the kit's deck with density, no waiver | pass: main rules and density, no marker outside the kit's black boxes (1,030 Pad.fR markers inside them, which sign-off notes); the extra rules are left out at a release of this size | sign-off drc, rel7 |
-| LVS | clean | pass, 26 of 26 items (the kit's pads, bond pads and SRAMs compared at their pins) | sign-off lvs, rel7 |
-| equivalence | final netlist equal to the RTL | pass at both levels, with scan_en and test_mode at 0; release 1.4's netlist against the patched RTL | sign-off equiv and rtl, rel7 |
-| gate-level simulation | every bench run on the final netlist | **fail, 22 of 24 items**: test=reset_sts12 from the second random start on the synthesized and final netlists, a fault of the bench's monitor that the same start shows on the RTL (above), not mended | sign-off gatesim, rel7 |
-| testbench | every run passes | 12 of 12 runs of the patched bench pass in Verilator (320 s together); on 1.2's RTL the reset and rule runs fail in each fault (`make test-reset-base`) | sign-off bench, rel7 |
-| coverage | 90% of lines and branches | 98.5% of lines, 97.1% of branches | sign-off coverage, rel7 |
-| mutants | 85% over all modules and 70% in control logic | **fail: 25 of 30 over all modules (83.3%)**; 16 of 20 in control logic (80%) pass; survivors under Open | sign-off mutants, rel7 |
-| throughput | at least 2,488 Mb/s | 2,488.4 Mb/s (test=workload) | sign-off bench, rel7 |
-| latency | at most 14 core cycles | 12 from the read completing a word, at most 14 from a byte's first-bit read, at all 32 and 8 offsets | `make test-latency` on the patched RTL, rel7 |
-| cells | sign-off's limit of 64,000, synthesis at most 1.5 times that; about 32,000 estimated | 80,236 cells in the patched RTL's synthesis (75,541 without buffers and ties, within 96,000); 107,511 placed standard cells without fillers (103,965 in 1.2) | sign-off size and placement, rel7 |
-| die area | at most 7,554,710 um2 (goal of the limits) | 7,554,708 um2 (1,865.36 x 4,050 um) | sign-off goals, rel7 |
-| starting utilization | 52% | 51.7% in the core fixed at RTL freeze for 52% | `make check-floorplan` on the placed design, rel7 |
-| flops behind clock gates | at least 90% | 96.25% | `make check-gating` on release 1.4's netlist, rel7 |
-| standard-cell power | full load at most 91.0 mW; idle at most 15% and STS-12 at most 40% of it, and neither above release 1.1's 12.19 and 38.59 mW | full load 89.73 mW; idle 11.22 mW (12.5%) and STS-12 35.37 mW (39.4%); all three above release 1.2's 88.86, 10.98 and 34.53 mW (Open) | `make check-power` and `make power-report` on release 1.4's netlist and SPEF, rel7 |
-| whole-chip power | reported | 174.22 mW at full load, 86.60 mW of it in the pads (173.49 mW in 1.2) | sign-off power, rel7 |
-| SRAM enables | none at idle but the counter store's SPI reads; lane 1 to 3 stores never in STS-12 | pass | `make check-sram-enables`, rel7 |
-| scan | eight chains, rx_data[4k] to tx_data[4k], one clock each | shifted through on release 1.4's netlist from a random start | `make check-scan-shift`, rel7 |
-| memory BIST | passes on all eight macros in final-netlist simulation | passes, eight macros done without a fail in 51.9 us, from a random start | `make check-bist-netlist`, rel7 |
-| four-state reset | no control output unknown after reset | passes: 97 clock-gate enables and tx_clk, spi_miso, tx_data known for 357.2 us after reset, 133 registers read known over SPI, with random words and with zeros on the receive bus | `make check-xprop-netlist` and `check-xprop-netlist-zeros`, rel7 |
-| clock trees | core_clk register skew at most 0.39 ns at the slow corner (derived in the specification) | pass: 0.310 ns; rx_clk 0.090 ns, tx_ref_clk 0.140 ns; port registers 0.043 and 0.128 ns against 0.25 | `make check-clocks` on release 1.4's DEF and SPEF, rel7 |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 violations | `make check-tm2` on release 1.4's GDS, rel7 |
-| reset, restart and rule runs | each reset alone, in mid-traffic, with an access after it; the rules of release 1.4 | the four reset runs and the four rule runs pass on the patched RTL from a random start; each fails on 1.2's RTL, and each of release 1.3's lines put back fails its run | `make test-reset`, `test-reset-base` and `test-rule-cases`, rel7 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all built from release 1.4's layout and read back; slow core_clk minimum period 8.27 ns against 8.695 ns; bad inputs fail the read-back | `make handoff` and `make handoff-cases`, rel7 |
+| core clock | 115 MHz (8.695 ns), 0.26 ns setup uncertainty, 5% OCV | setup met in func and shift at the slow, typical and fast corners; worst slack +0.383 ns (func, slow corner, the replace SRAM's A_DOUT[4] to tx_toh's image_q[4]), shift +1.649 ns | sign-off slack, rel8 (pji_chip_r14) |
+| line clocks | 77.76 MHz (12.86 ns), 0.39 ns | met, in the same figure | sign-off slack, rel8 |
+| hold | 0.05 ns uncertainty, every corner | met in both modes at three corners, worst slack +0.113 ns (fast corner, the scan hop from lane 3's t2_lead[0] to a pending command of lane 1) | sign-off slack, rel8 |
+| receive and transmit ports | 1.0 to 5.1 ns in, 1.0 to 6.4 ns out against the pins, 10 pF | met; skew at the port registers passes | sign-off slack and clocks, rel8 |
+| crossings and asynchronous inputs | bounded within 8 ns | every crossing listed and bounded (1,068) | sign-off crossings and constrained, rel8 |
+| shift mode | 20 MHz, same port budgets | met at three corners | sign-off slack, rel8 |
+| slew, load, fanout | the libraries' limits; pads at 10 pF within their tables | pass, 19 of 19 items | sign-off electrical, rel8 |
+| static IR drop | 1.6% at full-load power | 0.32% on VDD (3.87 mV); the pads' own current left out | sign-off ir, rel8 |
+| routing | Metal1 to Metal5 for signals, no marker | pass: no router marker, no open or short, antennas pass (6.86 m of signal wire) | sign-off routing and antenna, rel8 |
+| DRC | the kit's deck with density, no waiver | pass: main rules and density, no marker outside the kit's black boxes (1,030 Pad.fR markers inside them, which sign-off notes); the extra rules are left out at a release of this size | sign-off drc, rel8 |
+| LVS | clean | pass, 26 of 26 items (the kit's pads, bond pads and SRAMs compared at their pins) | sign-off lvs, rel8 |
+| equivalence | final netlist equal to the RTL | pass at both levels, with scan_en and test_mode at 0; release 1.4's netlist against the patched RTL | sign-off equiv and rtl, rel8 |
+| gate-level simulation | every bench run on the final netlist | pass, 24 of 24 items: every run on the synthesized and final netlists from three random starts and from all ones | sign-off gatesim, rel8 |
+| testbench | every run passes | 12 of 12 runs of the patched bench pass in Verilator (329 s together); on 1.2's RTL the reset and rule runs fail in each fault (`make test-reset-base`) | sign-off bench, rel8 |
+| coverage | 90% of lines and branches | 98.5% of lines, 97.1% of branches | sign-off coverage, rel8 |
+| mutants | 85% over all modules and 70% in control logic | 26 of 30 over all modules (86.7%), 17 of 20 in control logic (85%); survivors under Open | sign-off mutants, rel8 |
+| throughput | at least 2,488 Mb/s | 2,488.4 Mb/s (test=workload) | sign-off bench, rel8 |
+| latency | at most 14 core cycles | 12 from the read completing a word, at most 14 from a byte's first-bit read, at all 32 and 8 offsets | `make test-latency` on the patched RTL, rel8 |
+| cells | sign-off's limit of 64,000, synthesis at most 1.5 times that; about 32,000 estimated | 80,226 cells in the patched RTL's synthesis (75,558 without buffers and ties, within 96,000); 109,749 placed standard cells without fillers (103,965 in 1.2) | sign-off size and placement, rel8 |
+| die area | at most 7,554,710 um2 (goal of the limits) | 7,554,708 um2 (1,865.36 x 4,050 um) | sign-off goals, rel8 |
+| starting utilization | 52% | 51.7% in the core fixed at RTL freeze for 52% | `make check-floorplan` on the placed design, rel8 |
+| flops behind clock gates | at least 90% | 96.25% | `make check-gating` on release 1.4's netlist, rel8 |
+| standard-cell power | full load at most 91.0 mW; idle at most 15% and STS-12 at most 40% of it, and neither above release 1.1's 12.19 and 38.59 mW | full load 90.45 mW; idle 11.08 mW (12.2%) and STS-12 36.08 mW (39.9%); all three above release 1.2's 88.86, 10.98 and 34.53 mW (Open) | `make check-power` and `make power-report` on release 1.4's netlist and SPEF, rel8 |
+| whole-chip power | reported | 174.87 mW at full load, 86.61 mW of it in the pads (173.49 mW in 1.2) | sign-off power, rel8 |
+| SRAM enables | none at idle but the counter store's SPI reads; lane 1 to 3 stores never in STS-12 | pass | `make check-sram-enables`, rel8 |
+| scan | eight chains, rx_data[4k] to tx_data[4k], one clock each | shifted through on release 1.4's netlist from a random start (3,087 cycles) | `make check-scan-shift`, rel8 |
+| memory BIST | passes on all eight macros in final-netlist simulation | passes, eight macros done without a fail in 51.9 us, from a random start | `make check-bist-netlist`, rel8 |
+| four-state reset | no control output unknown after reset | passes: 97 clock-gate enables and tx_clk, spi_miso, tx_data known for 357.2 us after reset, 133 registers read known over SPI, with random words and with zeros on the receive bus | `make check-xprop-netlist` and `check-xprop-netlist-zeros`, rel8 |
+| clock trees | core_clk register skew at most 0.39 ns at the slow corner (derived in the specification) | pass: 0.352 ns; rx_clk 0.073 ns, tx_ref_clk 0.124 ns; port registers 0.053 and 0.120 ns against 0.25 | `make check-clocks` on release 1.4's DEF and SPEF, rel8 |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 violations | `make check-tm2` on release 1.4's GDS, rel8 |
+| reset, restart and rule runs | each reset alone, in mid-traffic, with an access after it; the rules of release 1.4 | the four reset runs and the five rule runs pass on the patched RTL from a random start; each fails on 1.2's RTL, and each line of releases 1.3 and 1.4 before its mend put back fails its run | `make test-reset`, `test-reset-base` and `test-rule-cases`, rel8 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all built from release 1.4's layout and read back; slow core_clk minimum period 8.31 ns against 8.695 ns; the integration notes' port timing table written again from these models (above); bad inputs fail the read-back | `make handoff` in rel8, `make handoff-check-docs` and `handoff-cases` on its views |
 
 ## Status
 
@@ -198,65 +195,63 @@ layout replaces the ECO's: the ECO rules (`mk/eco2.mk`, `flow/eco2_*.tcl`,
 (`signoff/pji_chip_eco2.toml`) stay in the tree outside the build and CI, and
 run at commit b1deffe.
 
-Release 1.4. Verification of release 1.3 found four faults of the RTL. The
+Release 1.4. Verification of release 1.3 found six faults of the RTL. The
 pointer interpreter took an increment only with no D bit inverted (a
 decrement only with no I bit inverted) and took either in any frame, so one
 bit error in a real justification kept the old pointer and misframed the SPE
 for three frames, and a new pointer such as 21 after 63 swung between 63 and
 64 for as long as the line held it. The H3 byte of a decrement from pointer 0
-was not marked as the J1, so B3 errors were counted on a clean line.
-ENGINE_STATUS showed the stopped program's pc and frames_left until the first
-fetch after a restart, and SEQ_TABLE read bit 28 back as written. The
-interpreter's wait needs 104 new registers, which the netlist ECO can't add,
-so release 1.4 is laid out afresh from the patched RTL. `rtl/` and `tb/` still
-stay as release 1.2 left them and `make` rebuilds 1.2's layout byte for byte;
-`make r14-src` applies `eco/` to a copy and `make r14` lays it out in
-`build/r14`. Closed:
+was not marked as the J1, so B3 errors were counted on a clean line. At a
+transmit decrement from pointer 696 the B3 byte carried in H3 left without
+the slot's B3 offset, which moved on all the same. ENGINE_STATUS showed the
+stopped program's pc and frames_left until the first fetch after a restart,
+and showed the old program again after a restart whose pass came with run
+cleared, and SEQ_TABLE read bit 28 back as written. The interpreter's wait
+needs 104 new registers, which the netlist ECO can't add, so release 1.4 is
+laid out afresh from the patched RTL. `rtl/` and `tb/` still stay as release
+1.2 left them and `make` rebuilds 1.2's layout byte for byte; `make r14-src`
+applies `eco/` to a copy and `make r14` lays it out in `build/r14`. Closed:
 
 - The specification's indication table states the majority rule and the
   three-frame wait, and the specification and interface state the J1 in H3
-  on receive and transmit, ENGINE_STATUS during a pending restart and the
-  reserved bit (specification, Pointer interpreter and Pointer generation;
-  interface, ENGINE_STATUS and SEQ_TABLE).
+  on receive and transmit, the B3 byte and its offset, ENGINE_STATUS during
+  a pending restart, the restart with run cleared, and the reserved bit
+  (specification, Pointer interpretation, Pointer generation and
+  justification, and Transmit overhead; interface, ENGINE_CFG, ENGINE_STATUS,
+  Sequence table and Engine behaviour).
 - The RTL patch mends the causes in ptr_interp (lead and member slots,
-  STS-48 and STS-12), ptr_gen, seq_engine and reg_bank; the reference model
-  follows the same rule (68 tests).
-- Four new checks in the testbench patch, inside the pointer and spi runs
-  since sign-off takes twelve runs at most: interp_justify, j1_in_h3,
-  engine_restart and seq_reserved. `make test-reset-base` runs them alone on
-  release 1.2's RTL, which has the same four faults, where each fails with
-  its line, and `make test-reset` on the patched RTL, where they pass with
-  the four reset runs (rel7's own checks). `make test-rule-cases` puts each of release 1.3's
-  lines back alone (the majority rule, the wait, the J1 at payload positions
-  only, the generator's J1 in H3, the stored engine status, the stored bit
-  28), and a check fails on each.
-- Three faults of the test patch: the pointer run's invalid word read as a
+  STS-48 and STS-12), ptr_gen, seq_engine, seq_step and reg_bank; the
+  reference model follows the interpreter's rule (68 tests).
+- Five new checks and a new part of a sixth in the testbench patch, inside
+  the pointer and spi runs since sign-off takes twelve runs at most:
+  interp_justify, j1_in_h3, b3_in_h3, engine_restart (with its restarts
+  taken with run cleared) and seq_reserved. `make test-reset-base` runs them
+  alone on release 1.2's RTL, which has the same faults, where each fails
+  with its line, and `make test-reset` on the patched RTL, where they pass
+  with the four reset runs. `make test-rule-cases` puts each of the old lines
+  back alone (the majority rule, the wait, the J1 at payload positions only,
+  the generator's J1 in H3, the stored engine status, the stored bit 28, the
+  H3 byte without the B3 offset, the restart with run cleared), and a check
+  fails on each.
+- Four faults of the test patch: the pointer run's invalid word read as a
   justification under the new rule, reset_tx's transmit resets fell within
-  the wait, and reset_rx read the fills too early before its receive reset
-  (release 1.3's listed bench fault), which now reads them 2 us after the H1
-  before the aimed one.
+  the wait, reset_rx read the fills too early before its receive reset
+  (release 1.3's listed bench fault), and the line monitor took a short run
+  of zero bytes on the line for a transmit restart, which failed
+  test=reset_sts12 from its second random start in release run rel7
+  ([runs/r14.rst](runs/r14.rst), the monitor's zero-run rule).
 - The layout of release 1.4 (`make r14`, [runs/r14.rst](runs/r14.rst)),
   with the core-level clock gates held at the clock stage
   (`CLOCK_GATES_HELD`) and the ECO stage's repair of nets whose limits its
   timing rounds broke, and its sign-off level pji_chip_r14 with the same
-  limits; the recording run rec6 wrote its rows of `runs/signoff.csv`, and
-  the release run rel7 passed every check of that level but mutants and
-  gatesim (Targets and results; both under Open in release 1.4).
+  limits; the recording run rec7 wrote its rows of `runs/signoff.csv`, and
+  the release run rel8 signed off both levels (Targets and results).
 - The comments and the crossing waiver reason that were false (spi_miso's
   bound, the scan-out select, tx_on's synchronizer), and the interface and
   specification text of release 1.3's documents.
 
 Open in release 1.4:
 
-- At a transmit decrement, the byte carried in H3 gets no B3_MASK when it is
-  an SPE's B3 byte (the generator's H3 output path takes no B3 corruption).
-  That byte lies 783 - P bytes after a J1 at pointer P, so this happens at a
-  decrement from pointer 696 with b3_corrupt set. Found by reading ptr_gen's
-  output path; no run sends it, and it is not mended in this release.
-- An engine whose run bit is cleared again before its pending restart's
-  first fetch: the next pass through the engines takes the restart without a
-  fetch. The specification says nothing of this case, and no run covers it
-  (read in seq_engines, not simulated).
 - The new checks' reach: STS-12 is checked on receive alone in
   interp_justify (pointers and counters, not the payload), and there is no
   STS-12 case of the J1 in H3. j1_in_h3's transmit case needs the transmit
@@ -264,49 +259,24 @@ Open in release 1.4:
   outside it the run fails with "no NDF can reach pointer 0" rather than
   skip. bring_up after an STS-12 part of a run switches the line source in
   mid-frame, a fault of the bench that the order of the runs now hides.
-- Run length: the pointer run takes about 83 s in Verilator with the two new
-  checks (interp_justify about 30 s of it), and the reset runs 36 to 67 s
-  each, against sign-off's advice of runs under 40 s together; the mutants
-  of pji_chip_r14 therefore stay out of CI (`make bench-r14` and the whole
-  sign-off run them).
+- The monitor's new zero-run rule has been seen to fail on a bad input only
+  through restarts that the runs announce; its paths for a zero run that no
+  run announces (held words checked as traffic, a restart found from a train
+  of A1 words, and the violation for a frame lost after zeros) have not, for
+  want of a fault that gives such a run.
+- Run length: the pointer run takes about 50 s of wall time in Verilator
+  with the three new checks, and the reset runs 36 to 67 s each, against
+  sign-off's advice of runs under 40 s together; the mutants of pji_chip_r14
+  therefore stay out of CI (`make bench-r14` and the whole sign-off run
+  them).
 - Power against earlier releases: on release 1.4's layout full load is
-  89.73 mW, idle 11.22 mW (12.5%) and STS-12 35.37 mW (39.4%), within the
-  specification's bars (91.0 mW, 15% and 40%, and release 1.1's 12.19 and
-  38.59 mW) but above release 1.2's 88.86, 10.98 and 34.53 mW and release
-  1.3's 89.48, 10.99 and 34.80 mW. STS-12 is 0.6 points under its share. The
-  rise was not diagnosed by register bank; the interpreter's wait adds 104
-  registers, and the new layout's clock trees and repairs differ from release
-  1.2's (`make check-power`, rel7).
-- Release 1.4's sign-off: rel7 ended SIGNOFF FAIL at level pji_chip_r14 on
-  two checks (Targets and results). (1) `mutants` caught 25 of 30 over all
-  modules, under the 85% bar. The survivors: seq_engine's restart inverted in
-  the stopped flag that ENGINE_STATUS shows (engine 5), new in this release,
-  which no run read on an engine stopped at a STOP word; lane 0's slot clock
-  gate test enable inverted at lane 3's transmit gate; rx_toh's
-  `word && fr_sof` stuck at 1 in the B2 bank's last-word flag; lane 1's
-  s1_empty without reset; the receive reset stretch's bit 2 stuck at 0; and
-  in control logic tx_toh's `!bits_clear` stuck at 1, lane 3's read_hold of
-  slot 0 stuck at 0, rx_toh's capture_load stuck at 1 and the register
-  bank's write_q stuck at 1 (all but the first as in releases 1.2 and 1.3). The
-  test patch after rel7 adds to the engine_restart check a read of every
-  engine's ENGINE_STATUS after it stops at a STOP word. Sign-off's bench
-  check of it passed all 12 runs, and with that restart inverted in every
-  engine the check failed on engine 5 too, which the spi run's older checks
-  don't read (runs outside the records, `r14.rst`); the mutants check has not
-  run on it.
-  (2) `gatesim` failed test=reset_sts12 from its second random start, a
-  fault of the bench's monitor: during a LOS from zeros the received zero
-  payload reaches tx_data before LOS is declared, and the monitor's rule that
-  four zero bytes mean a transmit restart then takes the next H1 byte (0x61)
-  for a frame that does not start at A1. It is a listed miss of this
-  release and is not mended: a first mend, which held that rule from the
-  first zero word of a LOS from zeros until the monitor was told of the LOS
-  restart, made test=reset_los miss the transmit gate's zeros in turn and
-  count one adjustment too many (`reset_los: counter 239 is 4, 5 adjustments
-  sent on slot 47`, sign-off's bench check outside the repository), so it was
-  taken out. The rule has to tell the chip's zeros at the H1 positions from
-  zero payload. The next release
-  run has to sign off level pji_chip_r14 whole.
+  90.45 mW, idle 11.08 mW (12.2%) and STS-12 36.08 mW (39.9%) (`make
+  check-power`, rel8), within the specification's bars (91.0 mW,
+  15% and 40%, and release 1.1's 12.19 and 38.59 mW) but above release 1.2's
+  88.86, 10.98 and 34.53 mW. Full load is 0.55 mW and STS-12 0.1 points under
+  its bar. The rise was not diagnosed by register bank; the interpreter's
+  wait adds 104 registers, and the new layout's clock trees and repairs
+  differ from release 1.2's.
 - Weaknesses of the reset runs (from release 1.3): the receive-reset sweep
   covers even core cycles in STS-48 and odd ones in STS-12, none in STS-48
   without groups; no run holds OOF without LOS, meets an overflow with a
@@ -316,27 +286,32 @@ Open in release 1.4:
 
 Open:
 
-- Size: synthesis gives 80,236 cells of the patched RTL by sign-off's count
+- Size: synthesis gives 80,226 cells of the patched RTL by sign-off's count
   (78,971 for release 1.2's), 2.5 times the estimate of 32,000, and release
-  1.4's layout holds 107,511 standard cells (rel7). The
-  lanes' per-slot state and the overhead units hold most of it; the engine
-  count moves it by under 1% ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
-  Sign-off's size limit passes.
+  1.4's layout holds 109,749 standard cells (rel8). The lanes' per-slot state
+  and the overhead units hold most of it; the engine count moves it by under
+  1% ([runs/first_synthesis.rst](runs/first_synthesis.rst)). Sign-off's size
+  limit passes.
 - Die aspect: the requirements describe a die about four times as tall as it
   is wide; it is 2.17 times. The pad rows fix the height at 4,050 um and the
   703 um counter store keeps the core at least 743 um wide, so no die with
   these macros exceeds 2.79 (specification, pad ring and die).
-- Mutants: at level pji_chip sign-off counts four survivors over all
-  modules and two in control logic (rel7); release 1.4's level is under Open
-  in release 1.4. The lane 3 test pin inverted, rx_stretch bit 2 stuck at 0
-  and tx_toh's init_read during the replace-bit clear change nothing at the
-  ports, and the probes outside sign-off catch them (`make check-probes`).
-  Lane 1's s1_empty without reset and the register bank's write_q stuck at 1
-  as the enable of capture_continuous can change nothing in function. New in
-  1.2, rx_toh's upper B2 bank loaded on every edge of its gated clock changes
-  nothing either, since the gate opens only in the load cycles; the overhead
-  gating bench, whose reference holds the gates open, fails on it (`make
-  test-toh-gating-cases`).
+- Mutants: at level pji_chip_r14 sign-off counts four survivors over all
+  modules and three in control logic (rel8), and at level pji_chip four and
+  two (rel8). The lane 3 test pin inverted, rx_stretch bit 2
+  stuck at 0 and tx_toh's init_read during the replace-bit clear change
+  nothing at the ports, and the probes outside sign-off catch them (`make
+  check-probes`). Lane 1's s1_empty without reset and the register bank's
+  write_q stuck at 1 as the enable of capture_continuous can change nothing
+  in function. New in 1.2, rx_toh's upper B2 bank loaded on every edge of its
+  gated clock changes nothing either, since the gate opens only in the load
+  cycles; the overhead gating bench, whose reference holds the gates open,
+  fails on it (`make test-toh-gating-cases`). Lane 3's slot 0 read address not
+  held while the slot is held survived at level pji_chip_r14 in rel8; the test
+  patch after rel8 makes reset_tx and the receive reset sweep fail on an NDF
+  after a reset that does not point at the J1, which fails on that mutant
+  from a random start (`make test-rule-cases`), but the mutants check has not
+  run on it.
 - The probes' netlist runs (`make check-probes-netlist`) are not part of the
   final checks: from a random start the simulator runs the netlist at plain
   pace, and their 3 ms runs pass the time limit.
@@ -399,8 +374,8 @@ SG13G2 kit is read from `$PDK_ROOT` and the flow's platform files from
 | `make test-latency` | receive FIFO read to transmit FIFO write at every bit offset |
 | `make test-gating-seeds` | every gating bench on seeds 1 to 3 (`RTL_LIST=build/r14_src/files.txt` for the patched RTL) |
 | `make r14-src`, `bench-r14` | the RTL and testbench patched by `eco/` in `build/r14_src`, and sign-off's lock, design, bench, coverage and mutants checks of level pji_chip_r14 on them (`bench-r14-ci` without the mutants) |
-| `make test-reset-base`, `test-reset` | the reset runs and the four rule runs on release 1.2's RTL, where each fault must show with its line, and on the patched RTL, where they must pass |
-| `make test-rule-cases` | release 1.3's lines put back one at a time in the patched RTL, each of which a rule run must fail |
+| `make test-reset-base`, `test-reset` | the four reset runs and the five rule runs on release 1.2's RTL, where each fault must show with its line, and on the patched RTL, where they must pass |
+| `make test-rule-cases` | lines of releases 1.3 and 1.4 before their mends put back one at a time in the patched RTL, each of which a rule run must fail |
 | `make r14`, `r14-place`, `r14-floorplan`, `r14-early`, `r14-equiv` | release 1.4's layout from the patched RTL by the same stages in `build/r14`, and its placement, floorplan checks, early sign-off run and equivalence proof |
 | `make model-tests` | the reference model's tests |
 | `make early`, `make equiv` | sign-off's early run on the placed DEF, and the equivalence proof against the RTL |
@@ -410,7 +385,7 @@ SG13G2 kit is read from `$PDK_ROOT` and the flow's platform files from
 | `make power-banks` | full-load flop power by register bank, with each bank's loads counted in an RTL run of the workload |
 | `make gate-paths` | worst enable paths of the fourth-level clock gates and worst paths into their registers, at the slow and fast corners |
 | `make handoff`, `handoff-cases` | the hand-off views in `build/handoff`, each read back, and the bad inputs the read-back must fail |
-| `make signoff` | the flow to GDS and the whole `signoff run` of pji_chip, then release 1.4's layout and the whole run of pji_chip_r14 (`SIGNOFF_ARGS=--release` for both) with `make final-checks` on that layout beside it, and `make handoff` from it |
+| `make signoff` | the flow to GDS and the whole `signoff run` of pji_chip with release 1.4's layout built beside it, then the whole run of pji_chip_r14 (`SIGNOFF_ARGS=--release` for both levels) with `make final-checks` on that layout beside it, and `make handoff` from it |
 | `make image`, `image-final`, `image-r14` | the placed and routed pictures in `runs/` |
 
 Build results go to `build/`, which is never committed.
